@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second set of cases (S1 to S4) came
+from a later reading of the plan. Each finding below was shown with a failing
+case, and the plan was changed as the table says. The last column names the
+test or run that covers the case; where that does not exist yet, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each SRAM's Liberty draws 1.345 pJ a clock edge, about 3.0 mW at
+       1.06 GHz whether or not it is accessed. Adding the 1.5 mW estimate on
+       top would count 4.5 mW a macro, and a mesh fed once per bump at 50 um
+       read 2.7% drop at the top against its 2.0% share.
+     - high
+     - Power is the Liberty's at the workload's activity with nothing added.
+       Every macro's clock is gated by its access (about 1.45 mW a macro at a
+       slot's access rate). The top is fed at the strap segments under each
+       bump's pad, 40 um or less apart per rail. The drop is shared 1.0%
+       engine and 2.0% top.
+     - Power and drop at both levels on the first routed pass (not run yet).
+   * - R2
+     - The B0 clip flag must catch a one-cycle saturation, so it needs a
+       ``core_clk`` flop on an ungated leaf and a core-domain clear. Neither
+       a gated leaf (clocked 1,152 cycles of 9,216) nor a ring-domain clear
+       can be mended once A0's base layers exist.
+     - high
+     - A0 holds bit 3's core-to-ring synchronizer fed from a constant, the
+       synchronized one-cycle clear pulse, the drain's saturation nets and
+       drain-valid net, all kept through synthesis, and two spare scan flops
+       on the ungated status leaf within 25 um of them.
+     - B0 ECO trial on the first routed engine, B0 bench run (not run yet).
+   * - R3
+     - The accumulator reads bin k while writing back an earlier bin. Under
+       the digit-sum bank map a short lag collides often (576 a pass at a
+       lag of 3), and stalls would cost more than the 1,400 spare cycles.
+     - medium
+     - The write-back lag is fixed at 16 cycles, which never collides.
+     - The slot walk of every bank access (``model/slot_walk.py``) and the
+       RTL's bank-conflict assertion in every bench run.
+   * - R4
+     - A drain that restarts with the slot count is cut by the engine's next
+       ``in_start``, which comes while the drain of the previous symbol is
+       still running.
+     - medium
+     - The drain runs on a counter of its own from slot count 8288, and the
+       sequencer goes idle after starting it.
+     - The workload run deals 20 symbols, so every engine runs at least two
+       consecutive slots with the drain across the boundary; every echo
+       sample is compared with the model.
+   * - R5
+     - Upper-row engines get pipeline stages in the middle channel that the
+       lower row lacks. With unequal depth, echoes collide or leave gaps at
+       every handover between rows, and half the symbols see a longer
+       latency.
+     - medium
+     - Every engine has the same register depth on ``in_``, ``prm_`` and
+       ``out_``, and one latency (8,430 cycles) is specified.
+     - Workload run (``echo_valid`` never falls, every latency equal and
+       printed), the merge's assertion that at most one engine is valid, and
+       the gap run with ``cap_valid`` low on a symbol's first sample.
+   * - R6
+     - A table update takes longer than a symbol. Moving the table at every
+       boundary mixes old and new targets in one symbol, a core reset alone
+       would leave the core with reset values, and a ring reset during the
+       capture mixes reset and old bits.
+     - medium
+     - Staging copy, commit into a committed copy held until the next
+       accepted commit and not cleared by a ring reset, a four-phase request
+       and acknowledge, capture by the core, activation at the next dealt
+       symbol, and a reload request after a core reset.
+     - Update, core reset and transfer sweep runs.
+   * - R7
+     - If every node leaves ring reset on its own synchronizer, a byte that
+       the top takes at once can reach engine 0 while it is still in reset,
+       and the next byte is read as a hop count.
+     - medium
+     - The top's node holds off four more ring cycles, so every engine node
+       is out of reset before the first byte reaches it. The first accepted
+       edge is specified.
+     - Ring reset run and first-access run.
+   * - R8
+     - The engine's outline came from synthesized area, but scan, the tree
+       and repair add 8% to 24%, so a routed engine would hold 56% to 61%
+       against its 52%.
+     - medium
+     - The engine outline is recomputed from the first routed pass before
+       the freeze, and the top's outline from it.
+     - The project's floorplan check on that routed pass (not run yet).
+   * - R9
+     - With both clocks at 10 ns in scan shift, the 10 ns ring port budget
+       leaves nothing for ``ring_tx_data``.
+     - low
+     - The locked port budgets bind in ``func``. The ``scan`` SDC sets its own
+       port delays at 30% of the shift period.
+     - Timing in both modes at the top (not run yet).
+   * - S1
+     - In B0, a re-alignment makes an engine's next ``in_start`` come later
+       than 9,216 cycles. A drain timed by the slot count would restart,
+       and a merge selected by the timer's new count would switch late, so
+       the eight echoes still in flight would leave about 500 cycles late.
+     - medium
+     - Each drain is timed from its own symbol's start by a counter that a
+       later ``in_start`` cannot disturb, and the merge selects by each
+       engine's ``out_valid``, so old symbols drain on their old alignment.
+       A re-alignment only delays dealing, never brings it forward.
+     - B0 bench run with a moved trigger (not built yet; the case is in the
+       test plan).
+   * - S2
+     - A core reset alone made the core reload from the staging copy, so a
+       half-written staging table could reach the core without a commit.
+       A staging write after a commit could also change the armed table.
+     - medium
+     - The core loads only from the committed copy, which changes only on an
+       accepted commit. A commit while a transfer is pending is refused and
+       flagged.
+     - Update run (staging writes across boundaries after a commit), core
+       reset run and transfer sweep.
+   * - S3
+     - With the ramp walked over bins 0 to 1023, a fractional delay puts
+       negative frequencies half a turn off, and a model with the same walk
+       cannot see it.
+     - medium
+     - The ramp is defined over signed subcarriers -512 to 511, and the pass
+       walks bins 512 to 1023 then 0 to 511.
+     - The model's fractional-delay check against an independent
+       time-domain delay, and the workload's fractional delays.
+   * - S4
+     - The drain's saturation flags come from registers that stop when the
+       drain's clock gate closes. If the last sample saturates, the flag
+       stays high, and a B0 clip flag fed from it is set again after every
+       clear.
+     - medium
+     - B0's clip flag is set only by samples that an ungated drain-valid
+       signal, cleared by reset, marks. That net is kept in A0 near the spare
+       flops and counted in the B0 gate budget.
+     - B0 bench run that clips the last sample of a symbol and clears
+       afterwards (not built yet).
