@@ -55,7 +55,7 @@ A reset of one domain alone leaves the other domain running:
   next ``cap_trigger``. A symbol dealt before the reloaded table has arrived
   is computed with every target disabled, so its echo is all zero.
 * ``ring_rst_n`` alone. ``CTRL.enable`` falls, so the timer stops dealing
-  symbols and becomes unaligned within 3 ring cycles. Symbols already dealt
+  symbols and becomes unaligned within 4 ring cycles. Symbols already dealt
   finish and drain normally. The core keeps its active table. A table whose
   transfer the core has already captured still takes effect.
 
@@ -103,6 +103,12 @@ unaligned, the first cycle with ``cap_trigger`` = 1 aligns it. That cycle
 0. The symbol starting at t0 + 1152 k is dealt to engine k mod 8. In revision
 A0 further triggers are ignored until the timer is unaligned again (by
 ``core_rst_n``, or by ``CTRL.enable`` falling).
+
+If the timer is enabled again while engine 0 is still inside the slot that it
+was last given, the new alignment waits for the end of that slot (9,216
+cycles after engine 0's last start), so that no engine is started early. The
+first symbol dealt is then the first t0 + 1152 j at or after that point, and
+it goes to engine 0.
 
 The prefix of every input symbol is discarded. Echo symbol k (the echo of
 the symbol at t0 + 1152 k) leaves on ``echo_*`` with its first prefix sample at
@@ -193,7 +199,9 @@ edge 1 be the first ``ring_clk`` rising edge at which ``ring_rst_n`` is
 sampled high. Engine nodes run from edge 3 (edge 4 if the first synchronizer
 stage resolves late). The top's node takes its first byte from
 ``ring_rx_*`` at edge 7 (edge 8). Every engine node is then out of reset before
-the first byte reaches it.
+the first byte reaches it. A node that leaves reset while a frame is running
+drops the rest of that frame, so a packet whose first byte arrives before the
+top's first accepted edge is lost whole.
 
 Registers of the top's node (hop 0)
 -----------------------------------

@@ -17,12 +17,21 @@ are in ``design_review.rst``.
 Levels
 ------
 
-============  ================  ==========================  ======================
-Level         Module            Instances                   Planned size
-============  ================  ==========================  ======================
-engine        ``erg_engine``    ``u_engine0``..``u_engine7`` 23,000 cells, 8 SRAMs
-top           ``houlton_erg``                               11,000 own cells
-============  ================  ==========================  ======================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - engine
+     - ``erg_engine``
+     - ``u_engine0`` to ``u_engine7``
+     - 23,000 cells, 8 SRAMs
+   * - top
+     - ``houlton_erg``
+     -
+     - 11,000 own cells
 
 The engine is hardened once and placed eight times. Its size is set by
 ``LEAK_TAPS``, the number of leakage taps (3 to 5), which is fixed in
@@ -61,12 +70,12 @@ agree bit for bit.
 Quantity      Format
 ============  ===========================================================
 Stored word   17-bit I and 17-bit Q, one SRAM word {I, Q}
-Twiddle       14 bits, (round(8191 cos a), round(-8191 sin a)),
+Twiddle       17 bits, (round(65535 cos a), round(-65535 sin a)),
               a = 2 pi e / 1024, round half away from zero
 Ramp phasor   14 bits, (round(8191 cos b), round(8191 sin b)),
-              b = 2 pi p / 4096
-Ramp phase    24-bit accumulator in turns; phasor address
-              p = rnd_12(theta) mod 4096
+              b = 2 pi p / 8192
+Ramp phase    24-bit accumulator in turns, phasor address
+              p = rnd_11(theta) mod 8192
 Leakage tap   14 bits, 2^13 = 1.0
 ============  ===========================================================
 
@@ -80,7 +89,7 @@ Butterfly (radix-4, decimation in frequency), inputs x0..x3:
     u3 = x0 + g x1 - x2 - g x3
 
 with g = j in the forward transform and g = -j in the inverse. Outputs:
-y0 = sat_17(rnd_sh(u0)) and y_r = sat_17(rnd_(13 + sh)(u_r w_r)) for r = 1 to
+y0 = sat_17(rnd_sh(u0)) and y_r = sat_17(rnd_(16 + sh)(u_r w_r)) for r = 1 to
 3, where w_r is the twiddle of exponent e_r (conjugated in the inverse) and
 sh is the stage's scaling shift. The twiddle is applied even where e_r = 0.
 
@@ -97,9 +106,73 @@ chain has unit gain and an OFDM symbol keeps its level through every stage.
 Word lengths
 ~~~~~~~~~~~~
 
-The word lengths above come from the bit-true model run against a
-double-precision one (``model/wordlength.py``). The section below gives the
-figures of that search.
+We size the word lengths by running the bit-true model against a
+double-precision model of the same chain, with ideal transforms, the exact
+ramp and exact taps. The search follows the method of the thesis
+"Implementazione di un modulatore Sigma Delta digitale per la sintesi di
+segnali PWM ad alta fedeltà" (University of Bologna), section 2.3,
+"Dimensionamento delle parole dei segnali". Each length is first lowered alone
+while the others stay fine (twiddle, phasor and tap 24 bits, phase 32 bits,
+phasor address 20 bits). The single minima are then combined, and while the
+combination misses the limit the lengths are raised together in jumps, taking
+the jump that meets the limit with the fewest bits. The stage shifts are
+searched first, at the fine lengths, by moving one shift at a time between
+stages. A move may not cost more than 1 dB at -9 dBFS, so the headroom stays.
+
+The figure is the in-band error of the echo, the error power over the echo
+power on the subcarriers abs(s) <= 401, in dBc. The stimulus is OFDM with
+random QPSK on 1 <= abs(s) <= 400, 16 symbols at each input level (complex
+rms against full scale), through two tables. One has four targets at -6, -12,
+-18 and -24 dB with Doppler and irregular fractional delays, the other one
+target at unit gain. Each figure is the worst of the two. The limit is
+-61 dBc, 1 dB under the floor of -60 dBc.
+
+The input range is -24 to -12 dBFS. The 17-bit stored words are not part of
+the search, and at the fine lengths they alone give -62.5 dBc at -24 dBFS and
+-56.5 dBc at -30 dBFS, so no choice of the searched lengths meets the floor
+below about -26 dBFS. Above -12 dBFS the peaks of the symbol saturate the
+transform stages (-47 dBc at -9 dBFS).
+
+Each length alone, the others fine and the shifts all 1:
+
+==================  =======  ========  ===============  ===============
+Length              Package  Smallest  Error there      Error one below
+==================  =======  ========  ===============  ===============
+Twiddle             14       15        -61.2 dBc        -58.8 dBc
+Ramp phasor         14       13        -61.4 dBc        -59.9 dBc
+Leakage tap         14       14        -62.1 dBc        -60.0 dBc
+Phase accumulator   24       22        -62.2 dBc        -60.3 dBc
+Phasor address      12       12        -61.2 dBc        -58.7 dBc
+==================  =======  ========  ===============  ===============
+
+The shift search moves one shift from the last forward stage to the first
+inverse stage (forward 1, 1, 1, 1, 0 and inverse 2, 1, 1, 1, 1), which gains
+1 dB at the fine lengths (-63.5 against -62.5 dBc at -24 dBFS) and keeps the
+spectrum 6 dB hotter through the passes.
+
+Combined sets, worst error in dBc by input level in dBFS:
+
+=======================  ======  =======  ===  =====  =======  ===========  =====  =====  =====  =====  =====
+Set                      Twid.   Phasor   Tap  Phase  Address  Shifts       -24    -21    -18    -15    -12
+=======================  ======  =======  ===  =====  =======  ===========  =====  =====  =====  =====  =====
+Package                  14      14       14   24     12       all 1        -57.7  -57.7  -58.0  -58.0  -58.1
+Fine                     24      24       24   32     20       all 1        -62.5  -65.5  -68.4  -71.4  -74.4
+Joint, all free          17      14       15   23     14       all 1        -61.0  -63.3  -65.1  -66.5  -67.6
+Joint, table widths      17      14       14   24     13       all 1        -61.2  -63.2  -64.8  -66.1  -66.7
+Joint, shifts moved      16      14       14   24     13       moved        -61.6  -63.6  -65.0  -65.0  -65.3
+=======================  ======  =======  ===  =====  =======  ===========  =====  =====  =====  =====  =====
+
+The "table widths" rows keep the tap and phase widths of the target table.
+``python3 model/wordlength.py`` prints these figures (394 model runs, about
+two minutes).
+
+The package set in the formats table above misses the floor at every level,
+by about 2 dB. The 14-bit twiddles hold 8191 for 1.0, so three of the four
+outputs of every butterfly lose 1 part in 8192, and over ten stages that gain
+error alone gives -58.8 dBc. The smallest set that meets the limit and keeps
+the target table as it is has 17-bit twiddles and a 13-bit phasor address,
+with every other length and all shifts as in the package (-61.2 dBc at
+-24 dBFS). With the moved shifts, 16-bit twiddles are enough.
 
 Transform and bank map
 ~~~~~~~~~~~~~~~~~~~~~~

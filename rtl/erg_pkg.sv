@@ -10,11 +10,11 @@ package erg_pkg;
   // word lengths
   localparam int SAMPLE_W = 16;
   localparam int DATA_W = 17;
-  localparam int TWIDDLE_W = 14;
+  localparam int TWIDDLE_W = 17;
   localparam int PHASOR_W = 14;
   localparam int TAP_W = 14;
   localparam int PHASE_W = 24;
-  localparam int PHASOR_ADDR_W = 12;
+  localparam int PHASOR_ADDR_W = 13;
 
   // stage scaling shifts, stage 0 first
   localparam logic [4:0][1:0] FWD_SHIFT = '{2'd1, 2'd1, 2'd1, 2'd1, 2'd1};
@@ -45,6 +45,5 @@ package erg_pkg;
   localparam int TWIDDLE_LAT = 4;
   localparam int PHASOR_LAT = 3;
   localparam int BFLY_REQ_TO_WRITE = 9;
-  localparam int PASS_ACC_OFFSET = 0;
 
 endpackage
