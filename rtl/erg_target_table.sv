@@ -14,6 +14,7 @@ module erg_target_table
   output logic [7:0]                                   reg_rdata,
   input  logic                                         core_clk,
   input  logic                                         core_rst,
+  input  logic                                         ring_rst_core,
   input  logic                                         scan_en,
   input  logic                                         aligned,
   input  logic                                         deal,
@@ -200,11 +201,17 @@ module erg_target_table
   logic acknowledge;
   logic loaded;
 
+  logic request_sync;
+  logic enable_sync;
+
   erg_sync #(.WIDTH(2)) u_ring_to_core (
     .clk(core_clk),
     .d({request, ctrl_enable}),
-    .q({request_core, enable})
+    .q({request_sync, enable_sync})
   );
+
+  assign request_core = request_sync && !ring_rst_core;
+  assign enable = enable_sync && !ring_rst_core;
 
   erg_sync #(.WIDTH(3)) u_core_to_ring (
     .clk(ring_clk),

@@ -45,10 +45,26 @@ module houlton_erg
 
   // The top's node leaves reset four ring cycles after the engines' nodes,
   // so that the first byte it forwards finds every engine node running.
+  // It enters reset with the rest of the ring, though, or it would serve a
+  // packet while the table registers are already held.
+  logic node_hold;
+
   erg_reset_sync #(.STAGES(4)) u_node_reset (
     .clk(ring_clk),
     .rst_n_in(!ring_rst),
-    .rst(node_rst)
+    .rst(node_hold)
+  );
+
+  assign node_rst = ring_rst || node_hold;
+
+  // The core ignores the ring's request while the ring is held in reset,
+  // because the request is only known once the ring's own reset has acted.
+  logic ring_rst_core;
+
+  erg_reset_sync #(.STAGES(2)) u_ring_reset_core (
+    .clk(core_clk),
+    .rst_n_in(ring_rst_n),
+    .rst(ring_rst_core)
   );
 
   // ring node and registers
@@ -92,6 +108,7 @@ module houlton_erg
     .reg_rdata(reg_rdata),
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .ring_rst_core(ring_rst_core),
     .scan_en(scan_en),
     .aligned(aligned),
     .deal(deal),
