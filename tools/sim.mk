@@ -1,0 +1,77 @@
+# Bench runs under Verilator and under Poppy
+
+# The rules below must not become the Makefile's default goal.
+bench_default_goal := $(.DEFAULT_GOAL)
+
+BENCH_DIR ?= build/bench
+BENCH_TOP = houlton_erg_tb
+BENCH_SOURCES = tb/houlton_erg_tb.sv
+BENCH_FILE_LIST = tb/houlton_erg.f
+BENCH_PERIOD_NS ?= 0.943
+BENCH_SEED ?= 1
+BENCH_JOBS ?= 4
+BENCH_SIM_THREADS ?= 2
+
+# one entry a run, plusargs joined by commas as the run is named
+BENCH_RUNS ?= test=workload test=update test=clip test=gap test=core_reset test=ring_reset \
+              test=both_resets test=status test=first_access \
+              test=transfer_sweep,reset=core test=transfer_sweep,reset=ring
+
+BENCH_SIM = poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+            --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/sim-cache
+BENCH_XCHECK = poppy sim -f $(BENCH_FILE_LIST) tb/xcheck_tb.sv --top xcheck_tb --seed $(BENCH_SEED) \
+               --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/sim-cache
+
+BENCH_VERILATOR = $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+# A run passes on a last line of BENCH PASS with no BENCH FAIL; lines that
+# start with "- " are Verilator's own. A failing run listed in tb/pending
+# under NAME:$(3):RUN is reported and does not stop make.
+define bench_loop
+	@mkdir -p $(BENCH_DIR)/$(1); \
+	status=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  log=$(BENCH_DIR)/$(1)/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s.%N); \
+	  $(2) $$plusargs > $$log 2>&1; code=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'); \
+	  total=$$(awk -v total=$$total -v seconds=$$seconds 'BEGIN { printf "%.2f", total + seconds }'); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    verdict=pass; \
+	  elif grep -q "^houlton_erg:$(3):$$run " tb/pending; then \
+	    verdict="fail (listed)"; \
+	  else \
+	    verdict=fail; status=1; \
+	  fi; \
+	  printf '%-34s %7.2f s  %s\n' "$$run" $$seconds "$$verdict"; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	printf '%-34s %7.2f s\n' total $$total; \
+	exit $$status
+endef
+
+.PHONY: bench bench-verilator bench-sim xcheck
+
+bench: bench-verilator bench-sim
+
+$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_FILE_LIST) $(shell cat $(BENCH_FILE_LIST))
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/verilator \
+	  --top-module $(BENCH_TOP) -f $(BENCH_FILE_LIST) $(BENCH_SOURCES) -o $(BENCH_TOP) \
+	  > $(BENCH_DIR)/verilator-build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/verilator-build.log; exit 1; }
+
+bench-verilator: $(BENCH_VERILATOR)
+	$(call bench_loop,verilator,$(BENCH_VERILATOR),bench)
+
+bench-sim:
+	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES),sim)
+
+xcheck:
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_XCHECK) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xcheck.log 2>&1; code=$$?; \
+	  tail -n 5 $(BENCH_DIR)/xcheck.log; \
+	  [ $$code -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/xcheck.log)" = "XCHECK PASS" ]
+
+.DEFAULT_GOAL := $(bench_default_goal)
