@@ -1,0 +1,156 @@
+# HOULTON-ERG build
+LEVEL ?= erg_engine
+DESIGN_TOP = $(LEVEL)
+BUILD_DIR ?= build/$(LEVEL)
+SYNTH_DIR = $(BUILD_DIR)/synth
+LOG_DIR = $(BUILD_DIR)/logs
+
+include flow/kit.mk
+include $(sort $(wildcard tools/*.mk))
+
+RTL_FILES ?= rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/$(LEVEL)/func.sdc
+SDC_SCAN = constraints/$(LEVEL)/scan.sdc
+
+# level settings
+ENGINE_VIEWS ?= build/erg_engine/views
+ifeq ($(LEVEL),houlton_erg)
+SYNTH_MACRO_LIBS = $(ENGINE_VIEWS)/erg_engine_SS.lib
+MACRO_LEFS = $(ENGINE_VIEWS)/erg_engine.lef
+MACRO_LIBS_SS = $(ENGINE_VIEWS)/erg_engine_SS.lib
+MACRO_LIBS_FF = $(ENGINE_VIEWS)/erg_engine_FF.lib
+MACRO_LIBS_TT = $(ENGINE_VIEWS)/erg_engine_TT.lib
+else
+SYNTH_MACRO_LIBS = $(SRAM_LIB)
+MACRO_LEFS = $(SRAM_LEF)
+MACRO_LIBS_SS = $(BUILD_DIR)/kit/$(SRAM_NAME)_ss.lib
+MACRO_LIBS_FF = $(BUILD_DIR)/kit/$(SRAM_NAME)_ff.lib
+MACRO_LIBS_TT = $(BUILD_DIR)/kit/$(SRAM_NAME)_tt.lib
+endif
+SYNTH_KEEP_MODULES ?=
+SYNTH_BLACKBOXES ?=
+
+export DESIGN_TOP LEVEL BUILD_DIR SYNTH_DIR THREADS RTL_FILES DONT_USE_CELLS SYNTH_EFFORT
+export SYNTH_KEEP_MODULES SYNTH_BLACKBOXES TECH_LEF
+export SYNTH_LIBS = $(LIBS_SS) $(SYNTH_MACRO_LIBS)
+export SYNTH_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+export SYNTH_SDC = $(SDC_FUNC)
+export CELL_LEFS MACRO_LEFS RC_SCRIPT RCX_RULES TRACKS_SCRIPT SDC_FUNC SDC_SCAN PNR_HOOKS
+export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SRAM_NAME
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+STAGES = 1_floorplan 2_place 3_cts 4_route 5_final
+stage_db = $(BUILD_DIR)/$(1).odb
+
+.PHONY: synth floorplan place cts route final views picture equiv check check-targets test-checks ci-flow excerpts clean-level
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: $(call stage_db,1_floorplan)
+place: $(call stage_db,2_place)
+cts: $(call stage_db,3_cts)
+route: $(call stage_db,4_route)
+final: $(call stage_db,5_final)
+
+# engine views for the top
+ifeq ($(LEVEL),houlton_erg)
+$(ENGINE_VIEWS)/%:
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine views
+endif
+
+# synthesis
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_MACRO_LIBS)
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl $(LOG_DIR)
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(SYNTH_RUN) > $(LOG_DIR)/0_synth.log 2>&1 || (tail -20 $(LOG_DIR)/0_synth.log; exit 1)
+	grep -h "FLOW-040" $(LOG_DIR)/0_synth.log || true
+
+# SRAM views by corner
+$(BUILD_DIR)/kit/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
+# The memory has one typical view. Each corner reads a copy of its own
+# under another library name, since a library is read only once by name.
+	mkdir -p $(dir $@)
+	sed 's/^library *( *$(SRAM_NAME) *)/library($(SRAM_NAME)_$*)/' $< > $@
+
+# layout stages
+$(call stage_db,1_floorplan): $(NETLIST) $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) flow/stages/1_floorplan.tcl flow/lib.tcl flow/scan.tcl \
+                              flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl
+$(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl flow/scan.tcl
+$(call stage_db,3_cts): $(call stage_db,2_place) flow/stages/3_cts.tcl
+$(call stage_db,4_route): $(call stage_db,3_cts) flow/stages/4_route.tcl
+$(call stage_db,5_final): $(call stage_db,4_route) flow/stages/5_final.tcl
+$(BUILD_DIR)/%.odb: flow/$(LEVEL)/settings.tcl flow/lib.tcl
+	mkdir -p $(LOG_DIR)
+	STAGE=$* $(PNR_RUN) flow/stages/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || (tail -30 $(LOG_DIR)/$*.log; exit 1)
+
+# block views
+VIEW_STAGE ?= 2_place
+VIEW_DIR = $(BUILD_DIR)/views
+views: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(VIEW_DIR)/$(DESIGN_TOP)_FF.lib $(VIEW_DIR)/$(DESIGN_TOP)_TT.lib
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) flow/stages/views.tcl
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/stages/views.tcl \
+	  > $(LOG_DIR)/views.$*.log 2>&1 || (tail -20 $(LOG_DIR)/views.$*.log; exit 1)
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
+
+# layout picture
+PICTURE_STAGE ?= 2_place
+PICTURE_RESOLUTION ?= 0.1
+picture: $(call stage_db,$(PICTURE_STAGE))
+	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(BUILD_DIR)/$(PICTURE_STAGE).png \
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/picture.tcl > $(LOG_DIR)/picture.$(PICTURE_STAGE).log 2>&1
+	ls $(BUILD_DIR)/$(PICTURE_STAGE).png
+
+# equivalence with the RTL
+EQUIV_STAGE ?= 2_place
+equiv: $(call stage_db,$(EQUIV_STAGE))
+	RTL_FILES="$(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))" $(EQUIV_RUN) $(BUILD_DIR)/$(EQUIV_STAGE).v $(BUILD_DIR)/equiv/$(EQUIV_STAGE)
+
+# flow checks
+CHECK_STAGE ?= 2_place
+check_log = $(LOG_DIR)/check.$(CHECK_STAGE).$(1).log
+check: $(call stage_db,$(CHECK_STAGE))
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=$(SDC_FUNC) $(PNR_RUN) flow/checks.tcl > $(call check_log,func) 2>&1 \
+	  || (grep -E "^(FAIL|Error)" $(call check_log,func); exit 1)
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=$(SDC_SCAN) $(PNR_RUN) flow/checks.tcl > $(call check_log,scan) 2>&1 \
+	  || (grep -E "^(FAIL|Error)" $(call check_log,scan); exit 1)
+	grep -h "^checks:" $(call check_log,func) $(call check_log,scan)
+
+# floorplan and scan targets
+check-targets: $(call stage_db,$(CHECK_STAGE))
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_targets.tcl > $(call check_log,targets) 2>&1 \
+	  || (grep -E "^(FAIL|Error)" $(call check_log,targets); exit 1)
+	grep -E "^(utilization|chain|targets)" $(call check_log,targets)
+
+# checks on damaged inputs
+test-checks: $(call stage_db,$(CHECK_STAGE))
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=tests/cases/flow_damaged_floorplan.tcl \
+	  $(PNR_RUN) flow/check_targets.tcl > $(call check_log,damaged) 2>&1
+	grep -q "^FAIL: bank a0 is R0, not MY" $(call check_log,damaged)
+	grep -q "^FAIL: pin in_start is off its edge" $(call check_log,damaged)
+	grep -q "^FAIL: chain scan_in.1. does not reach scan_out.1." $(call check_log,damaged)
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=tests/cases/flow_unmatched.sdc \
+	  $(PNR_RUN) flow/checks.tcl > $(call check_log,unmatched) 2>&1
+	grep -q "^FAIL: constraint query matches nothing: get_ports" $(call check_log,unmatched)
+	grep -q "^FAIL: .* input ports missing set_input_delay" $(call check_log,unmatched)
+	grep -q "^FAIL: .* unconstrained endpoints" $(call check_log,unmatched)
+	grep -h "^FAIL" $(call check_log,damaged) $(call check_log,unmatched)
+
+# engine flow for CI
+ci-flow:
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine place
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine check check-targets test-checks equiv
+
+# tool log excerpts
+excerpts:
+	mkdir -p tools/logs
+	{ echo "# Generated by make excerpts from the logs in $(BUILD_DIR)"; \
+	  grep -h "FLOW-040" $(LOG_DIR)/0_synth.log; \
+	  for stage in $(STAGES); do test -f $(BUILD_DIR)/reports/$$stage.summary.txt && \
+	    sed "s/^/$$stage /" $(BUILD_DIR)/reports/$$stage.summary.txt; done; \
+	  grep -h "Verdict" $(BUILD_DIR)/equiv/*/run.log 2>/dev/null; \
+	  grep -h "DRT-9910\|Number of violations" $(LOG_DIR)/4_route.log 2>/dev/null | tail -1; \
+	  true; } > tools/logs/$(LEVEL).txt
+
+clean-level:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,130 @@
+# Layout flow procedures
+
+proc build_path {name} {
+  return [file join $::env(BUILD_DIR) $name]
+}
+
+# libraries and views
+proc read_views {{corners {ss ff}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    foreach lib [concat $::env(LIBS_$upper) $::env(MACRO_LIBS_$upper)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# tool settings
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)]} {
+    return
+  }
+  if {[info commands hook_$name] eq ""} {
+    source $::env(PNR_HOOKS)
+  }
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
+}
+
+# constraints
+proc read_constraints {{sdc ""} {scan_en_free 1}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FUNC)
+  }
+  if {$scan_en_free} {
+    set ::scan_en_free 1
+  }
+  read_sdc $sdc
+  source $::env(RC_SCRIPT)
+  set_dont_use $::env(DONT_USE_CELLS)
+  run_hook constraints
+}
+
+proc load_stage {name args} {
+  read_views {*}[expr {[info exists ::stage_corners] ? [list $::stage_corners] : {}}]
+  read_db [build_path $name.odb]
+  uplevel #0 [list source flow/$::env(LEVEL)/settings.tcl]
+  if {$name ni {1_floorplan 2_place}} {
+    set ::clock_tree_built 1
+  }
+  read_constraints {*}$args
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc save_stage {name} {
+  write_db [build_path $name.odb]
+  write_def [build_path $name.def]
+  write_verilog [build_path $name.v]
+}
+
+# reports
+proc report_stage {name} {
+  set reports [build_path reports]
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/$name.hold.rpt
+  set summary [open $reports/$name.summary.txt w]
+  foreach corner {ss ff} {
+    puts $summary "$corner setup_ws_ps [format %.1f [worst_slack -max -corner $corner]]"
+    puts $summary "$corner setup_tns_ps [format %.1f [total_negative_slack -max -corner $corner]]"
+    puts $summary "$corner hold_ws_ps [format %.1f [worst_slack -min -corner $corner]]"
+  }
+  puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
+  puts $summary "utilization_pct [format %.1f [expr {100.0 * [design_utilization]}]]"
+  close $summary
+  puts [read_file $reports/$name.summary.txt]
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# utilization
+proc design_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$used / $core_area}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch {mode round}} {
+  set steps [tcl::mathfunc::$mode [expr {double($value) / $pitch}]]
+  return [expr {$steps * $pitch}]
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}

@@ -1,0 +1,18 @@
+# Layout picture from a DEF
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $microns}}]
+save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+exit

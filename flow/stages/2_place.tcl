@@ -1,0 +1,28 @@
+# Placement stage
+source flow/lib.tcl
+source flow/scan.tcl
+load_stage 1_floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_placement_padding -global -left $place_padding -right $place_padding
+
+# first spread
+global_placement -density $place_density
+stitch_scan_chains $scan_chains $scan_band $untimed_ports
+
+# timing-driven placement
+run_hook placement
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 2_place
+save_stage 2_place
