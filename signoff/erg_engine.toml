@@ -1,0 +1,82 @@
+include = "signoff/erg_engine.limits.toml"
+design = "designs/erg_engine.json"
+
+[files]
+synth = "build/erg_engine/synth/erg_engine.v"
+def = "build/erg_engine/5_final.def"
+gds = "build/erg_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/erg_engine/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/erg_engine/scan.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan"
+
+# engine port budgets: 40% of the period each side of the engine edge, 30% for the test ports
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "prm_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "ring_rx_*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "ring_tx_*"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
