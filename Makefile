@@ -7,6 +7,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 
 include flow/kit.mk
 include $(sort $(wildcard tools/*.mk))
+include flow/ci.mk
 
 RTL_FILES ?= rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/$(LEVEL)/func.sdc
@@ -27,6 +28,15 @@ MACRO_LIBS_SS = $(BUILD_DIR)/kit/$(SRAM_NAME)_ss.lib
 MACRO_LIBS_FF = $(BUILD_DIR)/kit/$(SRAM_NAME)_ff.lib
 MACRO_LIBS_TT = $(BUILD_DIR)/kit/$(SRAM_NAME)_tt.lib
 endif
+KIT_GDS = $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ENGINE_GDS ?= build/erg_engine/6_final.gds
+ifeq ($(LEVEL),houlton_erg)
+GDS_LIBRARIES = $(ENGINE_GDS) $(KIT_GDS)
+else
+GDS_LIBRARIES = $(KIT_GDS)
+endif
+# The kit ships no layout of the memory, so it stays an empty cell.
+GDS_BLACK_BOXES = $(SRAM_NAME)
 SYNTH_KEEP_MODULES ?=
 SYNTH_BLACKBOXES ?=
 
@@ -42,7 +52,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGES = 1_floorplan 2_place 3_cts 4_route 5_final
 stage_db = $(BUILD_DIR)/$(1).odb
 
-.PHONY: synth floorplan place cts route final views picture equiv check check-targets test-checks ci-flow excerpts clean-level
+.PHONY: FORCE synth floorplan place cts route final gds handoff views picture equiv check check-targets test-checks ci-flow excerpts clean-level
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -52,10 +62,12 @@ cts: $(call stage_db,3_cts)
 route: $(call stage_db,4_route)
 final: $(call stage_db,5_final)
 
-# engine views for the top
+# engine views and layout for the top
 ifeq ($(LEVEL),houlton_erg)
 $(ENGINE_VIEWS)/%:
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine views
+$(ENGINE_GDS):
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds
 endif
 
 # synthesis
@@ -83,11 +95,25 @@ $(BUILD_DIR)/%.odb: flow/$(LEVEL)/settings.tcl flow/lib.tcl
 	mkdir -p $(LOG_DIR)
 	STAGE=$* $(PNR_RUN) flow/stages/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || (tail -30 $(LOG_DIR)/$*.log; exit 1)
 
+# GDS
+GDS_FILE = $(BUILD_DIR)/6_final.gds
+gds: $(GDS_FILE)
+$(GDS_FILE): $(call stage_db,5_final) $(GDS_LIBRARIES) flow/stages/6_gds.py
+	$(PINNED) klayout -zz -r flow/stages/6_gds.py -rd gds_def=$(BUILD_DIR)/5_final.def -rd gds_out=$@ \
+	  -rd gds_top=$(DESIGN_TOP) -rd "gds_lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd "gds_libraries=$(GDS_LIBRARIES)" -rd "gds_black_boxes=$(GDS_BLACK_BOXES)" \
+	  > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
+	grep "^gds:" $(LOG_DIR)/6_gds.log
+
 # block views
-VIEW_STAGE ?= 2_place
+VIEW_STAGE ?= 5_final
 VIEW_DIR = $(BUILD_DIR)/views
 views: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(VIEW_DIR)/$(DESIGN_TOP)_FF.lib $(VIEW_DIR)/$(DESIGN_TOP)_TT.lib
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) flow/stages/views.tcl
+# The views are made again when they were taken from another stage.
+$(VIEW_DIR)/stage: FORCE
+	mkdir -p $(VIEW_DIR)
+	echo $(VIEW_STAGE) | cmp -s - $@ || echo $(VIEW_STAGE) > $@
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) $(VIEW_DIR)/stage flow/stages/views.tcl
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/stages/views.tcl \
 	  > $(LOG_DIR)/views.$*.log 2>&1 || (tail -20 $(LOG_DIR)/views.$*.log; exit 1)
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
@@ -121,6 +147,14 @@ check-targets: $(call stage_db,$(CHECK_STAGE))
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_targets.tcl > $(call check_log,targets) 2>&1 \
 	  || (grep -E "^(FAIL|Error)" $(call check_log,targets); exit 1)
 	grep -E "^(utilization|chain|targets)" $(call check_log,targets)
+
+# spare groups
+.PHONY: check-spares
+$(call stage_db,2_place): flow/spares.tcl
+check-spares: $(call stage_db,$(CHECK_STAGE))
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_spares.tcl > $(call check_log,spares) 2>&1 \
+	  || (grep -E "^(FAIL|Error)" $(call check_log,spares); exit 1)
+	grep -E "^(spare|status spare)" $(call check_log,spares)
 
 # checks on damaged inputs
 test-checks: $(call stage_db,$(CHECK_STAGE))

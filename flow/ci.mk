@@ -1,0 +1,30 @@
+# Landing checks: make ci
+
+ci_default_goal := $(.DEFAULT_GOAL)
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci ci-function ci-layout ci-model ci-early
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+# model, bench, coverage and mutants
+ci-function: ci-model
+	signoff run signoff/houlton_erg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-houlton_erg
+	signoff run signoff/erg_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-erg_engine
+
+ci-model:
+	python3 model/test_model.py
+
+# engine through placement, then the early constraint runs of both levels
+ci-layout: ci-flow
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine VIEW_STAGE=2_place views
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg synth
+	$(MAKE) ci-early
+
+ci-early:
+	signoff run signoff/erg_engine.toml --early build/erg_engine/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine
+	signoff run signoff/houlton_erg.toml --early build/houlton_erg/synth/houlton_erg.v --out $(SIGNOFF_OUT)/early-houlton_erg
+
+.DEFAULT_GOAL := $(ci_default_goal)
