@@ -1,0 +1,59 @@
+Runs
+====
+
+Every layout run that decided something, newest last. Slacks are at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, hold at FF with
+8 ps; "est." marks a figure from an estimate before extraction. Area is
+standard-cell area from synthesis. Each run's record is the ``.rst`` file
+named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cells, area (um2)
+   * - ``engine_first_pass``
+     - erg_engine
+     - placement
+     - +30.3 est.
+     - 0
+     - -9.4 est. (before the tree)
+     - 0.099 (placer)
+     - not routed
+     - 31,837, 7,608
+   * - ``engine_first_pass``
+     - erg_engine
+     - clock tree
+     - +21.7 est.
+     - 0
+     - +9.8
+     - 
+     - 
+     - 
+   * - ``engine_first_pass``
+     - erg_engine
+     - routed, extracted
+     - +15.4
+     - 0
+     - +8.0
+     - 0 after detailed routing
+     - 0
+     - 
+   * - ``top_first_place``
+     - houlton_erg
+     - placement
+     - +67.3 est.
+     - 0
+     - -1.2 est. (before the tree)
+     - 
+     - not routed
+     - 7,382 own cells
+
+The sign-off command's own runs are recorded in the records that used them.
