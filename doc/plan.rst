@@ -239,3 +239,89 @@ Counted in cycles from the trigger at the pins: 128 prefix samples, 3 cycles
 to the engine, 8,288 to the drain's start, 8 in the drain and 3 to the echo
 pins give 8,430 cycles against the specification's 9,240, which leaves 810
 cycles of margin.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine's width is set by its eight banks and its height by the 52%
+utilization target. The banks stand along the north edge as four facing
+pairs, a set-A bank mirrored and a set-B bank upright, so that the pins of
+each pair face each other across a channel of 10.9 um. The pairs abut back
+to back. The width is four pairs, 115.07 um of core, and the height follows
+from the synthesized cell area plus the bank area over 52%, 128.52 um of
+core in the first pass (die 117.23 x 130.68 um). The read and write
+registers of each bank sit in its channel, under a density cap of 50% so that
+the bank pins keep room for their wires. The butterfly, the multipliers and
+the pass logic fill the middle, and the load, drain, parameter and ring
+logic sit near the south edge.
+
+Every signal pin is on the south edge on M3, west to east in the order that
+the top's wiring takes: ring input, ring clock and reset, scan inputs, the
+sample inputs, core clock and reset, parameters, echo outputs, scan outputs,
+ring output. Signals route on M2 to M6 and may cross the banks on M5 and M6.
+Taps stand every 25 um, in the channel rows too.
+
+Top
+~~~
+
+The engines stand in two rows of four, all in R0 with their pins south and
+12 um apart in both directions. Engines 0 to 3 form the lower row and 4 to 7
+the upper row, which matches the capture fan-out and echo merge, each of
+which has one register stage per row. A band 20 um high along the south edge
+holds the top's logic between the lower row and the converter pins. The
+capture and echo pins sit on the south edge in the converter block's order,
+which ``flow/pin_order.txt`` records and the floorplan script reads; the
+ring, clock, reset and scan pins sit on the west edge. With the engine of the
+first pass, the top's core is 529.2 x 293.5 um, close to 2:1.
+
+The upper row's buses drop to the band on M7 over the lower row, which is
+free above M6.
+
+Clocking and test
+-----------------
+
+``core_clk`` and ``ring_clk`` each get a tree from the west edge. Clock
+wires are estimated on M5, buffers are BUFx4 to BUFx12f, and leaves aim at
+80 ps of slew. Every phase's datapath registers sit behind an
+``erg_clock_gate`` that opens only while the phase has work, and every bank's
+clock is gated by its own access, which brings a bank from about 3.0 mW to
+about 1.45 mW at a slot's access rate.
+
+Every flip-flop becomes a scan flip-flop after the floorplan, and the chains
+are stitched by placement. An engine has four ``core_clk`` chains and one
+``ring_clk`` chain on ``scan_in[4:0]`` and ``scan_out[4:0]``; at the top,
+chain k runs through chain k of engines 0 to 7 in order and then through the
+top's own flip-flops of that clock to ``scan_out[k]``. No chain mixes the two
+clocks.
+
+Power
+-----
+
+The engine has M1 and M2 rails, M5 straps at a 5.4 um pitch that also cross
+the banks onto their M4 supply bars, and M6 straps that are its supply pins.
+The top adds M7 straps onto the engines' M6 pins and an M8/M9 mesh, fed at
+the strap segments under each bump's pad. The 3% static drop is shared as
+1.0% inside an engine and 2.0% at the top. Power and drop are estimates,
+because the SRAM has a typical view only.
+
+Budgets
+-------
+
+=====================================  =========================================
+Item                                   Budget
+=====================================  =========================================
+One ``core_clk`` stage at SS           943 ps less 28 ps uncertainty, 5% OCV,
+                                       clock-to-output and setup: about 780 ps
+                                       of logic and wire
+SRAM read                              registered at the bank pins
+Capture and echo ports                 330 ps outside, from the mean clock
+                                       arrival, registered at the pins
+Engine ``in_``, ``prm_``, ``out_``     40% of the period each side of the
+                                       engine's edge
+Ring ports                             10 ns at the top, 8 ns at an engine
+Scan-shift port delays                 30% of the 10 ns shift period
+Latency                                8,430 cycles against 9,240
+=====================================  =========================================
