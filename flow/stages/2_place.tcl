@@ -1,6 +1,7 @@
 # Placement stage
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage 1_floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -8,6 +9,7 @@ set_placement_padding -global -left $place_padding -right $place_padding
 
 # first spread
 global_placement -density $place_density
+add_spares
 stitch_scan_chains $scan_chains $scan_band $untimed_ports
 
 # timing-driven placement
