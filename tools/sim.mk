@@ -75,3 +75,34 @@ xcheck:
 	  [ $$code -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/xcheck.log)" = "XCHECK PASS" ]
 
 .DEFAULT_GOAL := $(bench_default_goal)
+
+# Scan shift through the chains of a layout netlist, cells modelled from
+# the Liberty functions. The top's chains run through every engine first.
+SCAN_STAGE ?= 2_place
+SCAN_DIR = $(BUILD_DIR)/scan_shift
+SCAN_ENGINE_DIR ?= $(patsubst %/views,%,$(ENGINE_VIEWS))
+SCAN_NETLISTS = $(BUILD_DIR)/$(SCAN_STAGE).v
+SCAN_LOGS = $(LOG_DIR)/2_place.log
+ifeq ($(LEVEL),houlton_erg)
+SCAN_NETLISTS += $(SCAN_ENGINE_DIR)/$(SCAN_STAGE).v
+SCAN_LOGS := $(SCAN_ENGINE_DIR)/logs/2_place.log $(SCAN_LOGS)
+endif
+SCAN_SIM = poppy sim $(SCAN_DIR)/cells.v tb/models/$(SRAM_NAME).v $(SCAN_NETLISTS) tb/scan_shift_tb.sv \
+           --top scan_shift_tb -D SCAN_DUT=$(DESIGN_TOP) --seed $(BENCH_SEED) --timescale 1ns/1ps \
+           --threads $(BENCH_SIM_THREADS) --cache $(SCAN_DIR)/sim-cache
+
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_NETLISTS) $(SCAN_LOGS) tb/scan_shift_tb.sv tb/liberty_cells.py
+	@mkdir -p $(SCAN_DIR)
+	python3 tb/liberty_cells.py $(addprefix --netlist ,$(SCAN_NETLISTS)) --skip $(SRAM_NAME) \
+	  --physical 'TAPCELL.*|FILLER.*|DECAP.*' --output $(SCAN_DIR)/cells.v $(LIBS_TT)
+	@engines=$$(grep -c '^ erg_engine ' $(BUILD_DIR)/$(SCAN_STAGE).v); \
+	lengths=$$(awk -v engines=$$(( engines > 0 ? engines : 1 )) \
+	  '$$2 == "->" && $$6 == "flops" { chain = $$3; gsub(/[^0-9]/, "", chain); \
+	    if ($$1 ~ /^scan_in/) own[chain] = $$5; else top[chain] = $$5 } \
+	   END { for (chain in own) printf "+length%s=%d ", chain, top[chain] + engines * own[chain] }' $(SCAN_LOGS)); \
+	echo "lengths: $$lengths"; \
+	$(SCAN_SIM) $$lengths > $(SCAN_DIR)/run.log 2>&1; code=$$?; \
+	grep -E '^(chain|SCAN|ERROR)' $(SCAN_DIR)/run.log; \
+	[ $$code -eq 0 ] && [ "$$(tail -n 1 $(SCAN_DIR)/run.log)" = "SCAN PASS" ]
