@@ -25,7 +25,7 @@ BENCH_XCHECK = poppy sim -f $(BENCH_FILE_LIST) tb/xcheck_tb.sv --top xcheck_tb -
 BENCH_VERILATOR = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
 # A run passes on a last line of BENCH PASS with no BENCH FAIL; lines that
-# start with "- " are Verilator's own. A failing run listed in tb/pending
+# start with "- " are Verilator's own. A failing run listed in signoff/pending
 # under NAME:$(3):RUN is reported and does not stop make.
 define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1); \
@@ -40,7 +40,7 @@ define bench_loop
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    verdict=pass; \
-	  elif grep -q "^houlton_erg:$(3):$$run " tb/pending; then \
+	  elif grep -q "^houlton_erg:$(3):$$run " signoff/pending; then \
 	    verdict="fail (listed)"; \
 	  else \
 	    verdict=fail; status=1; \
