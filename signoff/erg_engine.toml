@@ -1,10 +1,13 @@
 include = "signoff/erg_engine.limits.toml"
 design = "designs/erg_engine.json"
 
+[vars]
+build = "build/erg_engine"
+
 [files]
-synth = "build/erg_engine/synth/erg_engine.v"
-def = "build/erg_engine/5_final.def"
-gds = "build/erg_engine/6_final.gds"
+synth = "$build/synth/erg_engine.v"
+def = "$build/5_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

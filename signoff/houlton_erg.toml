@@ -1,10 +1,14 @@
 include = "signoff/houlton_erg.limits.toml"
 design = "designs/houlton_erg.json"
 
+[vars]
+build = "build/houlton_erg"
+engine = "build/erg_engine"
+
 [files]
-synth = "build/houlton_erg/synth/houlton_erg.v"
-def = "build/houlton_erg/5_final.def"
-gds = "build/houlton_erg/6_final.gds"
+synth = "$build/synth/houlton_erg.v"
+def = "$build/5_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,8 +20,9 @@ sdc = ["constraints/houlton_erg/scan.sdc"]
 
 [[macro]]
 name = "erg_engine"
-lef = "build/erg_engine/views/erg_engine.lef"
-lib = { slow = "build/erg_engine/views/erg_engine_SS.lib", typical = "build/erg_engine/views/erg_engine_TT.lib", fast = "build/erg_engine/views/erg_engine_FF.lib" }
+lef = "$engine/views/erg_engine.lef"
+gds = "$engine/6_final.gds"
+lib = { slow = "$engine/views/erg_engine_SS.lib", typical = "$engine/views/erg_engine_TT.lib", fast = "$engine/views/erg_engine_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"
