@@ -259,6 +259,8 @@ module houlton_erg_tb;
   bit timer_aligned = 1'b0;
   int timer_t0 = 0;
   int timer_stop_cycle = 0;
+  int timer_engine = 0;
+  int timer_engine0_start = -(1 << 30);
 
   // table expected for a symbol dealt at cycle c
   int table_before = ECHO_FIRST;
@@ -346,8 +348,16 @@ module houlton_erg_tb;
     if (!timer_aligned && timer_armed && at >= timer_arm_cycle && trigger) begin
       timer_aligned = 1'b1;
       timer_t0 = at;
+      timer_engine = 0;
     end
-    if (timer_aligned && (at - timer_t0) % SYMBOL_LEN == 0) begin
+
+    // A new alignment deals nothing until engine 0's slot has ended.
+    if (timer_aligned && (at - timer_t0) % SYMBOL_LEN == 0
+        && (timer_engine != 0 || at >= timer_engine0_start + SLOT_LEN)) begin
+      if (timer_engine == 0) begin
+        timer_engine0_start = at;
+      end
+      timer_engine = (timer_engine + 1) % 8;
       source = stream_symbol(at);
       if (source == -2) begin
         fail("bench stream is not on a symbol start of the alignment");
@@ -801,6 +811,7 @@ module houlton_erg_tb;
   function automatic void note_core_reset(input int at);
     timer_aligned = 1'b0;
     timer_armed = 1'b0;
+    timer_engine0_start = -(1 << 30);
     for (int d = echo_head; d < deal_count; d++) begin
       if (deal_kill[d] > at) begin
         deal_kill[d] = at;
@@ -1084,9 +1095,23 @@ module houlton_erg_tb;
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
     start_stream(0, symbols, 40, t0);
+
+    // one rotation only, so that nothing sets a bit after its clear
+    wait_cycle_ahead(t0 + (symbols - 1) * SYMBOL_LEN + 100, "enable falling");
+    timer_stop_cycle = cycle + 1;
+    ring_write(TOP_HOP, CTRL, 8'h00);
+
+    // Bit 3 is reserved in this revision, so it reads 0 after a saturating
+    // drain and after the clear that follows.
+    for (int e = 0; e < symbols; e++) begin
+      wait_cycle(t0 + e * SYMBOL_LEN + 9700);
+      expect_later(e + 1, ENGINE_STATUS, 8'h0F, 8'h02, $sformatf("engine %0d STATUS after a saturating drain", e));
+      ring_write(e + 1, ENGINE_STATUS, 8'h08);
+      expect_later(e + 1, ENGINE_STATUS, 8'h0F, 8'h00, $sformatf("engine %0d STATUS after a clear", e));
+    end
     wait_deal(symbols - 1);
     expect_passed(0, symbols - 1, "clip");
-    check_engines(8'h0E, 8'h02, "after saturating drains");
+    check_engines(8'h0F, 8'h00, "after the clears");
     $display("clip: %0d echo symbols with saturation checked", clipped);
   endtask
 
@@ -1118,17 +1143,23 @@ module houlton_erg_tb;
     int reset_cycle;
     logic [7:0] value;
 
-    load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
+    load_case("tests/cases/update", "ring_t1.txt", "ring_t2.txt", "echo_t1.hex", "echo_t2.hex");
     watchdog_cycles = 50000;
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
     start_stream(0, CASE_SYMBOLS, 40, t0);
+
+    // target 0 of the second table staged, never committed
+    wait_cycle_ahead(t0 + SYMBOL_LEN + 200, "staging writes before the core reset");
+    program_lines(2, 0, 9);
+    expect_later(TOP_HOP, STATUS, 8'h0F, 8'h05, "STATUS after staging writes");
     wait_cycle(t0 + 9700);
     expect_later(1, ENGINE_STATUS, 8'h0F, 8'h03, "engine 0 STATUS before the core reset");
 
-    // a SCRATCH write and read are in the ring while the core is in reset
-    reset_cycle = t0 + ECHO_LATENCY + 2 * SYMBOL_LEN + 500;
+    // Engine 2 is in a target pass at the reset, and a SCRATCH write and
+    // read are in the ring.
+    reset_cycle = t0 + SLOT_LEN + 2 * SYMBOL_LEN + 4000;
     wait_cycle_ahead(reset_cycle - 150, "ring traffic across the core reset");
     fork
       begin
@@ -1140,7 +1171,7 @@ module houlton_erg_tb;
         reset_cycle = cycle;
 
         // a trigger at edge 2 after the release is accepted
-        stream_begin(reset_cycle + 9, 0, 4);
+        stream_begin(reset_cycle + 9, 0, 8);
         table_expect(ECHO_ZERO, ECHO_FIRST, reset_cycle + 9, 600);
         core_reset_pulse(8);
         timer_arm(reset_cycle + 9);
@@ -1156,8 +1187,8 @@ module houlton_erg_tb;
     wait_loaded("core reset reload", value);
     expect_later(TOP_HOP, STATUS, 8'h0F, 8'h05, "STATUS after the reload");
     expect_later(TOP_HOP, CTRL, 8'hFF, 8'h01, "CTRL after the core reset");
-    wait_deal(deal_at(t1) + 3);
-    expect_passed(deal_at(t1), deal_at(t1) + 3, "after the core reset");
+    wait_deal(deal_at(t1) + 7);
+    expect_passed(deal_at(t1), deal_at(t1) + 7, "after the core reset");
     $display("core reset: first symbol after the release matched %0s", mask_name(deal_matched[deal_at(t1)]));
   endtask
 
@@ -1288,6 +1319,7 @@ module houlton_erg_tb;
 
   task automatic test_status();
     int t0;
+    int t1;
     int index;
     logic [23:0] entry;
     logic [7:0] value;
@@ -1338,29 +1370,52 @@ module houlton_erg_tb;
     ring_settle();
     wait_loaded("status bring-up", value);
 
-    // sticky bits of the engines
+    // nine symbols, then enable falls and rises inside engine 0's slot
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
-    start_stream(0, 2, 40, t0);
-    wait_cycle(t0 + 9700);
-    expect_later(1, ENGINE_STATUS, 8'h0F, 8'h03, "engine 0 STATUS after its drain");
-    expect_later(2, ENGINE_STATUS, 8'h0E, 8'h00, "engine 1 STATUS before its drain");
-    ring_write(1, ENGINE_STATUS, 8'h00);
-    expect_later(1, ENGINE_STATUS, 8'h0E, 8'h00, "engine 0 STATUS after a clear");
-    wait_cycle(t0 + SYMBOL_LEN + 9700);
-    expect_later(2, ENGINE_STATUS, 8'h0E, 8'h02, "engine 1 STATUS after its drain");
-    expect_later(1, ENGINE_STATUS, 8'h0E, 8'h00, "engine 0 STATUS still clear");
-    ring_write(2, ENGINE_STATUS, 8'hFF);
-    expect_later(2, ENGINE_STATUS, 8'h0E, 8'h00, "engine 1 STATUS after a clear");
-    ring_settle();
-
-    // enable falling unaligns the timer
-    wait_symbol_phase(300, 600);
+    start_stream(0, 9, 40, t0);
+    wait_cycle_ahead(t0 + 8 * SYMBOL_LEN + 100, "enable falling");
     timer_stop_cycle = cycle + 1;
     ring_write(TOP_HOP, CTRL, 8'h00);
     expect_later(TOP_HOP, STATUS, 8'h0F, 8'h04, "STATUS after enable falls");
-    wait_deal(deal_count - 1);
-    expect_passed(0, deal_count - 1, "status");
+    ring_write(TOP_HOP, CTRL, 8'h01);
+    expect_later(TOP_HOP, CTRL, 8'hFF, 8'h01, "CTRL after enable rises");
+
+    // sticky bits of every engine
+    wait_cycle(t0 + 9700);
+    expect_later(1, ENGINE_STATUS, 8'h0F, 8'h03, "engine 0 STATUS after its drain");
+    expect_later(2, ENGINE_STATUS, 8'h0E, 8'h00, "engine 1 STATUS before its drain");
+
+    // a trigger off the old alignment, once the last symbol is in
+    wait_cycle_ahead(t0 + 9 * SYMBOL_LEN + 10, "the second stream");
+    t1 = t0 + 9 * SYMBOL_LEN + 517;
+    stream_begin(t1, 0, 9);
+    timer_arm(t1);
+
+    // Each engine is cleared a symbol after its drain, so that the write is
+    // seen to leave the next engine's done bit alone.
+    for (int e = 1; e <= 8; e++) begin
+      wait_cycle(t0 + e * SYMBOL_LEN + 9700);
+      if (e < 8) begin
+        expect_later(e + 1, ENGINE_STATUS, 8'h0E, 8'h02, $sformatf("engine %0d STATUS after its drain", e));
+      end
+      ring_write(e, ENGINE_STATUS, 8'(8'h11 * e));
+      expect_later(e, ENGINE_STATUS, 8'h0E, 8'h00, $sformatf("engine %0d STATUS after a clear", e - 1));
+      if (e < 8) begin
+        expect_later(e + 1, ENGINE_STATUS, 8'h0E, 8'h02, $sformatf("engine %0d STATUS after the clear of engine %0d", e, e - 1));
+      end
+    end
+    check_engines(8'h0C, 8'h00, "after the clears");
+
+    // old echoes at their old times, the new alignment from engine 0's slot end
+    wait_deal(deal_at(t1 + 8 * SYMBOL_LEN));
+    expect_passed(0, deal_at(t1 + 8 * SYMBOL_LEN), "status");
+    if (deal_at(t1 + 7 * SYMBOL_LEN) != 9) begin
+      fail("bench timer did not hold the second alignment to the end of engine 0's slot");
+    end
+    expect_later(TOP_HOP, STATUS, 8'h0F, 8'h05, "STATUS in the second alignment");
     check_engines(8'h0C, 8'h00, "at the end");
+    $display("status: second trigger %0d cycles after the first, its first symbol %0d cycles after engine 0's last start",
+             t1 - t0, t1 + 7 * SYMBOL_LEN - t0 - 8 * SYMBOL_LEN);
   endtask
 
   task automatic test_first_access();
