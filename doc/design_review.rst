@@ -113,8 +113,9 @@ test or run that covers the case; where that does not exist yet, it says so.
        later ``in_start`` cannot disturb, and the merge selects by each
        engine's ``out_valid``, so old symbols drain on their old alignment.
        A re-alignment only delays dealing, never brings it forward.
-     - B0 bench run with a moved trigger (not built yet; the case is in the
-       test plan).
+     - A0: the status run re-enables the timer inside a running slot with
+       the trigger off the old grid, and checks every old echo at its old
+       time. B0's re-alignment on every trigger is not built yet.
    * - S2
      - A core reset alone made the core reload from the staging copy, so a
        half-written staging table could reach the core without a commit.
@@ -124,7 +125,8 @@ test or run that covers the case; where that does not exist yet, it says so.
        accepted commit. A commit while a transfer is pending is refused and
        flagged.
      - Update run (staging writes across boundaries after a commit), core
-       reset run and transfer sweep.
+       reset run (uncommitted staging writes, then a core reset mid-pass;
+       every later echo matches the committed table) and transfer sweep.
    * - S3
      - With the ramp walked over bins 0 to 1023, a fractional delay puts
        negative frequencies half a turn off, and a model with the same walk
@@ -143,5 +145,6 @@ test or run that covers the case; where that does not exist yet, it says so.
      - B0's clip flag is set only by samples that an ungated drain-valid
        signal, cleared by reset, marks. That net is kept in A0 near the spare
        flops and counted in the B0 gate budget.
-     - B0 bench run that clips the last sample of a symbol and clears
-       afterwards (not built yet).
+     - A0: the clip run reads bit 3 as 0 through saturating drains and
+       clears. The B0 run that clips the last sample of a symbol is not
+       built yet, and no test case yet saturates the very last sample.
