@@ -327,7 +327,7 @@ in_valid          in         ``in_i`` and ``in_q`` carry a data sample. High
 in_i[15:0]        in         Sample, I. Broadcast to every engine.
 in_q[15:0]        in         Sample, Q.
 prm_valid         in         ``prm_data`` carries a parameter word.
-prm_data[31:0]    in         Parameter words, broadcast to every engine.
+prm_data[27:0]    in         Parameter words, broadcast to every engine.
 out_valid         out        An echo sample is present.
 out_i[15:0]       out        Echo sample, I. 0 while ``out_valid`` is 0.
 out_q[15:0]       out        Echo sample, Q.

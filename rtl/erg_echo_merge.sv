@@ -19,9 +19,19 @@ module erg_echo_merge
   localparam int ROW_LEN = NUM_ENGINES / 2;
 
   // one engine at a time
-  // The check waits for a known reset and known flags, since a run may
-  // start without a reset and leave the engines unknown for a while.
-  assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || (^out_valid) === 1'bx) (out_valid & (out_valid - 1'b1)) == '0);
+  // The check starts once a reset has acted, since a run may start from any
+  // state. The flag feeds the check alone, so synthesis drops it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) (out_valid & (out_valid - 1'b1)) == '0);
 
   // engine stage
   logic [NUM_ENGINES-1:0]               engine_valid;

@@ -28,7 +28,7 @@ module erg_engine
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   input  logic        prm_valid,
-  input  logic [31:0] prm_data,
+  input  logic [27:0] prm_data,
 
   // echo out
   output logic        out_valid,
@@ -104,7 +104,7 @@ module erg_engine
   );
 
   always_ff @(posedge prm_clk) begin
-    prm_data_q <= prm_data[27:0];
+    prm_data_q <= prm_data;
   end
 
   // load
