@@ -83,3 +83,28 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.chain"]
+reason = "asynchronous core reset, sampled by a two-flop chain and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.chain", "u_ring_reset_core.chain"]
+reason = "asynchronous ring reset, sampled by a chain in the ring domain and by a copy in the core domain that clears the sticky bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.busy", "u_status.done", "u_status.overrun"]
+reason = "status bits read by the ring through two-flop synchronizers, one per bit; each is a level that holds for many ring cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.clear_toggle"]
+reason = "a STATUS write toggles this flop; the core domain synchronizes it and turns each change into a one-cycle clear pulse"
