@@ -118,9 +118,28 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) $(VIEW_DIR)/stag
 	  > $(LOG_DIR)/views.$*.log 2>&1 || (tail -20 $(LOG_DIR)/views.$*.log; exit 1)
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
 
+# hand-off views
+HANDOFF_DIR = build/handoff/$(LEVEL)
+HANDOFF_LIBS = $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+$(BUILD_DIR)/5_final.v $(BUILD_DIR)/5_final.spef: $(call stage_db,5_final)
+handoff: $(GDS_FILE) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DIR)/5_final.v $(BUILD_DIR)/5_final.spef
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(GDS_FILE) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/5_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(BUILD_DIR)/5_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN_TOP).func.sdc
+	cp $(SDC_SCAN) $(HANDOFF_DIR)/$(DESIGN_TOP).scan.sdc
+	ls $(HANDOFF_DIR)
+
 # layout picture
 PICTURE_STAGE ?= 2_place
-PICTURE_RESOLUTION ?= 0.1
+# about 800 pixels across the die
+ifeq ($(LEVEL),houlton_erg)
+PICTURE_RESOLUTION ?= 0.67
+else
+PICTURE_RESOLUTION ?= 0.15
+endif
 picture: $(call stage_db,$(PICTURE_STAGE))
 	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(BUILD_DIR)/$(PICTURE_STAGE).png \
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \

@@ -20,4 +20,8 @@ global_connect
 check_placement
 
 report_stage 4_route
+set violations [regexp -all -line {^violation type:} [read_file [build_path reports/4_route.drc.rpt]]]
+set summary [open [build_path reports/4_route.summary.txt] a]
+puts $summary "router_violations $violations"
+close $summary
 save_stage 4_route
