@@ -12,6 +12,11 @@ global_placement -density $place_density
 add_spares
 stitch_scan_chains $scan_chains $scan_band $untimed_ports
 
+# port buffers
+# Every switching port gets a buffer of its own, resets and chain ends
+# included, so that no port drives or loads logic directly.
+buffer_ports -inputs -outputs
+
 # timing-driven placement
 run_hook placement
 global_placement -timing_driven -incremental -density $place_density
