@@ -73,6 +73,7 @@
       "+test=both_resets",
       "+test=status",
       "+test=first_access",
+      "+test=engine_nodes",
       "+test=transfer_sweep +reset=core",
       "+test=transfer_sweep +reset=ring"
     ],

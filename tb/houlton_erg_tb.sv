@@ -550,6 +550,7 @@ module houlton_erg_tb;
   string       packet_name [PACKETS_MAX];
 
   bit          ring_checking = 1'b0;
+  bit          ring_quiet_reset = 1'b0;
   int          ring_ignore_until = 0;
   int          ring_release_edge = 0;
   logic [7:0]  frame_byte [16];
@@ -693,6 +694,10 @@ module houlton_erg_tb;
       if (ring_tx_frame === 1'b1) begin
         if (frame_length == 0) begin
           frame_edge = ring_edge + 1;
+          if (ring_quiet_reset && frame_edge <= ring_ignore_until) begin
+            fail($sformatf("ring frame out at edge %0d, across a ring reset that cleared every byte in the ring",
+                           frame_edge));
+          end
         end
         if (frame_length < 16) begin
           frame_byte[frame_length] = ring_tx_data;
@@ -1460,6 +1465,86 @@ module houlton_erg_tb;
     expect_passed(deal_at(t1), deal_at(t1) + 2, "after a trigger at edge 2");
   endtask
 
+  task automatic test_engine_nodes();
+    int t0;
+    int index;
+    int start;
+
+    load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
+    watchdog_cycles = 40000;
+    reset_start();
+
+    // frames that end early at every engine node
+    for (int hop = 1; hop < 9; hop++) begin
+      ring_write(hop, ENGINE_SCRATCH, 8'(8'h1B * hop));
+    end
+    for (int hop = 1; hop < 9; hop++) begin
+      ring_frame(packet(hop, 1'b1, ENGINE_SCRATCH, 8'h00), 3, KIND_SHORT, 0, index);
+      ring_frame(packet(hop, 1'b1, ENGINE_STATUS, 8'h00), 2, KIND_SHORT, 0, index);
+      ring_frame(packet(hop, 1'b1, ENGINE_SCRATCH, 8'h00), 1, KIND_SHORT, 0, index);
+    end
+    for (int hop = 1; hop < 9; hop++) begin
+      expect_later(hop, ENGINE_SCRATCH, 8'hFF, 8'(8'h1B * hop), "SCRATCH after frames of one to three bytes");
+    end
+
+    // a frame gap inside a packet, then a read of the same node
+    ring_frame(packet(1, 1'b1, ENGINE_SCRATCH, 8'h00), 3, KIND_SHORT, 0, index);
+    ring_frame(64'h5A, 1, KIND_SHORT, 0, index);
+    ring_frame(packet(1, 1'b0, ENGINE_SCRATCH, 8'h00), 3, KIND_SHORT, 0, index);
+    ring_frame(64'h00, 1, KIND_SHORT, 0, index);
+    expect_later(1, ENGINE_SCRATCH, 8'hFF, 8'h1B, "engine 0 SCRATCH after a packet split by a frame gap");
+    ring_settle();
+
+    // A cleared engine must show its next drain while the ring stays idle,
+    // since a write acts once, at byte 3 of its own packet.
+    ring_write(TOP_HOP, CTRL, 8'h01);
+    ring_settle();
+    table_expect(ECHO_ZERO, ECHO_ZERO, 0, 0);
+    start_stream(0, 1, 40, t0);
+    wait_cycle(t0 + 1000);
+    ring_write(1, ENGINE_STATUS, 8'h00);
+    ring_settle();
+    wait_cycle(t0 + 9700);
+    expect_register(1, ENGINE_STATUS, 8'h0E, 8'h02, "engine 0 STATUS after a drain on an idle ring");
+    ring_write(1, ENGINE_STATUS, 8'h00);
+    expect_later(1, ENGINE_STATUS, 8'h0E, 8'h00, "engine 0 STATUS after its clear");
+    wait_deal(0);
+    expect_passed(0, 0, "engine nodes");
+    wait_symbol_phase(100, 200);
+    timer_stop_cycle = cycle + 1;
+    ring_write(TOP_HOP, CTRL, 8'h00);
+    ring_settle();
+
+    // A packet inside the engines when the reset acts is lost whole, and
+    // nothing leaves the ring until the first accepted packet comes back.
+    ring_quiet_reset = 1'b1;
+    start = ring_edge + 3;
+    fork
+      ring_frame(packet(8, 1'b1, ENGINE_SCRATCH, 8'hE7), 4, KIND_PACKET, start, index);
+      begin
+        while (ring_edge < start + 3) begin
+          @(negedge ring_clk);
+        end
+        fork
+          ring_reset_pulse(4);
+          begin
+            @(negedge ring_clk);
+            ring_frame(packet(1, 1'b1, ENGINE_SCRATCH, 8'h3C), 4, KIND_PACKET, 0, index);
+          end
+        join
+      end
+    join
+    if (ring_reset_first != start + 4) begin
+      fail($sformatf("bench ring reset from edge %0d, expected %0d", ring_reset_first, start + 4));
+    end
+    ring_frame(packet(2, 1'b1, ENGINE_SCRATCH, 8'hA5), 4, KIND_PACKET, ring_release_edge + 7, index);
+    expect_later(8, ENGINE_SCRATCH, 8'hFF, 8'h00, "engine 7 SCRATCH after a reset caught its write in the ring");
+    expect_later(1, ENGINE_SCRATCH, 8'hFF, 8'h00, "engine 0 SCRATCH after a write sent in reset");
+    expect_later(2, ENGINE_SCRATCH, 8'hFF, 8'hA5, "engine 1 SCRATCH written at edge 7");
+    ring_settle();
+    ring_quiet_reset = 1'b0;
+  endtask
+
   // A core reset at each cycle offset from the commit's write edge. The
   // handshake is judged at every offset; the table reached is judged from
   // the echo at every 'echo_every' offset, since each of those costs a full
@@ -1660,6 +1745,7 @@ module houlton_erg_tb;
       "both_resets": test_both_resets();
       "status": test_status();
       "first_access": test_first_access();
+      "engine_nodes": test_engine_nodes();
       "transfer_sweep": begin
         if (sweep_reset == "core") begin
           test_transfer_core();
