@@ -14,7 +14,7 @@ BENCH_SIM_THREADS ?= 2
 
 # one entry a run, plusargs joined by commas as the run is named
 BENCH_RUNS ?= test=workload test=update test=clip test=gap test=core_reset test=ring_reset \
-              test=both_resets test=status test=first_access \
+              test=both_resets test=status test=first_access test=engine_nodes \
               test=transfer_sweep,reset=core test=transfer_sweep,reset=ring
 
 BENCH_SIM = poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
