@@ -19,14 +19,23 @@ module erg_echo_merge
   localparam int ROW_LEN = NUM_ENGINES / 2;
 
   // one engine at a time
-  // The check starts once a reset has acted, since a run may start from any
-  // state. The flag feeds the check alone, so synthesis drops it.
-  logic reset_seen;
+  // The check starts once a reset has been held for three cycles, since a
+  // run may start from any state, and a random synchronizer can raise the
+  // reset for two cycles without the engines seeing it. The flags feed the
+  // check alone, so synthesis drops them.
+  logic [1:0] reset_run;
+  logic       reset_seen;
 
+  initial reset_run = 2'd0;
   initial reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_run <= 2'd0;
+    end else if (reset_run != 2'd3) begin
+      reset_run <= reset_run + 2'd1;
+    end
+    if (reset_run == 2'd3) begin
       reset_seen <= 1'b1;
     end
   end
