@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
 # banks to the target utilization.
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set core_width [snap [expr {4 * $pair_width}] $site_width ceil]
+# Scan, spares, the tree and repair grow the synthesized cells by a measured
+# factor, and the target holds for the routed block.
+set cell_area [expr {$cell_area * $routed_growth}]
 set core_height [snap [expr {($cell_area + $bank_area) / ($target_utilization * $core_width)}] $row_height ceil]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

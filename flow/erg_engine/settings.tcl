@@ -4,6 +4,8 @@
 set site_name asap7sc7p5t
 set core_margin 1.08
 set target_utilization 0.52
+# routed over synthesized cell area, from the first routed pass
+set routed_growth 1.22
 set bank_channel 10.9
 set macro_halo 1.0
 set channel_density 50
