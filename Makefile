@@ -175,6 +175,52 @@ check-spares: $(call stage_db,$(CHECK_STAGE))
 	  || (grep -E "^(FAIL|Error)" $(call check_log,spares); exit 1)
 	grep -E "^(spare|status spare)" $(call check_log,spares)
 
+# revision B0
+# The patch goes onto a copy of the RTL, and the ECO reads the routed A0
+# database, so B0 takes a build folder of its own.
+A0_DIR ?= build/$(LEVEL)
+B0_RTL_DIR = $(BUILD_DIR)/b0
+B0_RTL_FILES = $(addprefix $(B0_RTL_DIR)/,$(RTL_FILES))
+export A0_DIR
+ifneq ($(filter b0-%,$(MAKECMDGOALS)),)
+ifeq ($(abspath $(BUILD_DIR)),$(abspath $(A0_DIR)))
+$(error revision B0 needs a build folder other than A0_DIR)
+endif
+endif
+
+.PHONY: b0-rtl b0-eco b0-equiv b0-gds b0-base-layers
+b0-rtl: $(B0_RTL_DIR)/applied
+$(B0_RTL_DIR)/applied: eco/$(DESIGN_TOP)_b0.patch $(RTL_FILES)
+	rm -rf $(B0_RTL_DIR) && mkdir -p $(B0_RTL_DIR)
+	cp -r rtl $(B0_RTL_DIR)/
+	patch -p1 -d $(B0_RTL_DIR) < $<
+	touch $@
+
+$(call stage_db,7_eco_b0): $(A0_DIR)/5_final.odb $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) flow/stages/7_eco_b0.tcl flow/spares.tcl
+b0-eco: $(call stage_db,7_eco_b0)
+	cat $(BUILD_DIR)/reports/7_eco_b0.summary.txt
+
+b0-equiv: b0-rtl $(call stage_db,7_eco_b0)
+	$(MAKE) RTL_FILES="$(B0_RTL_FILES)" synth
+	RTL_FILES="$(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))" $(EQUIV_RUN) \
+	  $(BUILD_DIR)/7_eco_b0.proof.v $(BUILD_DIR)/equiv/7_eco_b0
+
+b0-gds: $(BUILD_DIR)/7_eco_b0.gds
+$(BUILD_DIR)/7_eco_b0.gds: $(call stage_db,7_eco_b0) $(GDS_LIBRARIES) flow/stages/6_gds.py
+	$(PINNED) klayout -zz -r flow/stages/6_gds.py -rd gds_def=$(BUILD_DIR)/7_eco_b0.def -rd gds_out=$@ \
+	  -rd gds_top=$(DESIGN_TOP) -rd "gds_lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd "gds_libraries=$(GDS_LIBRARIES)" -rd "gds_black_boxes=$(GDS_BLACK_BOXES)" \
+	  > $(LOG_DIR)/7_eco_b0.gds.log 2>&1 || (tail -20 $(LOG_DIR)/7_eco_b0.gds.log; exit 1)
+	grep "^gds:" $(LOG_DIR)/7_eco_b0.gds.log
+
+b0-base-layers: $(call stage_db,7_eco_b0)
+	sed -f tests/cases/eco_damaged_base.sed $(BUILD_DIR)/7_eco_b0.def > $(BUILD_DIR)/7_eco_b0.damaged.def
+	! python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.damaged.def \
+	  > $(LOG_DIR)/check.base_layers.damaged.log
+	grep -q "^FAIL: cell spare_status_cell05 is NOR2x2_ASAP7_75t_R, not NOR2x1_ASAP7_75t_R" $(LOG_DIR)/check.base_layers.damaged.log
+	grep -q "^FAIL: cell spare_status_cell06 is at 1080 1080 N" $(LOG_DIR)/check.base_layers.damaged.log
+	python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.def
+
 # checks on damaged inputs
 test-checks: $(call stage_db,$(CHECK_STAGE))
 	! CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=tests/cases/flow_damaged_floorplan.tcl \
