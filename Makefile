@@ -52,6 +52,8 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGES = 1_floorplan 2_place 3_cts 4_route 5_final
 stage_db = $(BUILD_DIR)/$(1).odb
 
+
+.PHONY: check-vt check-channels test-mix-checks
 .PHONY: FORCE synth floorplan place cts route final gds handoff views picture equiv check check-targets test-checks ci-flow excerpts clean-level
 .DELETE_ON_ERROR:
 
@@ -220,6 +222,18 @@ b0-base-layers: $(call stage_db,7_eco_b0)
 	grep -q "^FAIL: cell spare_status_cell05 is NOR2x2_ASAP7_75t_R, not NOR2x1_ASAP7_75t_R" $(LOG_DIR)/check.base_layers.damaged.log
 	grep -q "^FAIL: cell spare_status_cell06 is at 1080 1080 N" $(LOG_DIR)/check.base_layers.damaged.log
 	python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.def
+
+# threshold mix and, at the top, the channels between engines
+check-vt: $(call stage_db,$(CHECK_STAGE))
+	python3 flow/check_vt.py $(BUILD_DIR)/$(CHECK_STAGE).def
+
+check-channels: $(call stage_db,$(CHECK_STAGE))
+	python3 flow/check_channels.py $(BUILD_DIR)/$(CHECK_STAGE).def $(ENGINE_VIEWS)/erg_engine.lef
+
+# both checks fail on a tighter bound than the specification's
+test-mix-checks: $(call stage_db,$(CHECK_STAGE))
+	! python3 flow/check_vt.py --limit 1 $(BUILD_DIR)/$(CHECK_STAGE).def
+	! python3 flow/check_channels.py --max-channel 5 $(BUILD_DIR)/$(CHECK_STAGE).def $(ENGINE_VIEWS)/erg_engine.lef
 
 # checks on damaged inputs
 test-checks: $(call stage_db,$(CHECK_STAGE))

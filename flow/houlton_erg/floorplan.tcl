@@ -21,6 +21,9 @@ set engine_height [microns [$engine_master getHeight]]
 set site [find_site $site_name]
 set row_height [microns [$site getHeight]]
 set engine_rows [expr {[dict size $engines] / $engine_columns}]
+# The row step is kept on whole rows and rounded down, so the channel
+# between the rows stays within its 12 um.
+set row_step [snap [expr {$engine_height + $engine_gap}] $row_height floor]
 # Gaps between the engines and round them serve as wiring channels; the band
 # below holds the capture, timer, table and echo logic.
 set core_width [snap [expr {$engine_columns * $engine_width + ($engine_columns + 1) * $engine_gap}] 0.432 ceil]
@@ -46,7 +49,7 @@ dict for {index inst} $engines {
     set column [expr {$engine_columns - 1 - $column}]
   }
   set x [snap [expr {$core_margin + $engine_gap + $column * ($engine_width + $engine_gap)}] 0.432]
-  set y [snap [expr {$core_margin + $logic_band + $row * ($engine_height + $engine_gap)}] $row_height]
+  set y [snap [expr {$core_margin + $logic_band + $row * $row_step}] $row_height]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
