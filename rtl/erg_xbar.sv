@@ -73,6 +73,26 @@ module erg_xbar (
   endfunction
 
   // transform read
+
+  // checks armed after a reset
+  // The flags feed the assertions alone, so synthesis drops them.
+  logic [1:0] reset_run;
+  logic       reset_seen;
+
+  initial reset_run = 2'd0;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst) begin
+      reset_run <= 2'd0;
+    end else if (reset_run != 2'd3) begin
+      reset_run <= reset_run + 2'd1;
+    end
+    if (reset_run == 2'd3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic       xfm_rd_set_b;
   logic [1:0] xfm_rd_sum;
   logic       xfm_rd_a;
@@ -167,17 +187,17 @@ module erg_xbar (
     assign bank_wdata[34 * (4 + k) +: 34] = wr_data;
 
     // The phases are placed so that no bank ever sees two requests. The
-    // checks wait for a known reset and known requests, since a run may
-    // start without a reset.
+    // checks wait for a reset held for three cycles, since a run may start
+    // from any state.
     logic [4:0] requests_a;
     logic [3:0] requests_b;
 
     assign requests_a = {hit_load, xfm_rd_a, xfm_wr_a, hit_acc_rd, hit_acc_wr};
     assign requests_b = {xfm_rd_b, xfm_wr_b, hit_spec, hit_drain};
 
-    bank_a_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || (^requests_a) === 1'bx)
+    bank_a_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       (requests_a & (requests_a - 5'd1)) == 5'd0);
-    bank_b_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || (^requests_b) === 1'bx)
+    bank_b_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       (requests_b & (requests_b - 4'd1)) == 4'd0);
   end
 
@@ -198,9 +218,9 @@ module erg_xbar (
     lane_select[1] = lane_select[1] | ({3{acc_rd_ok}} & {1'b0, acc_rd_bank});
   end
 
-  lane0_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || (^{xfm_rd_valid, spec_valid, drain_rd_valid}) === 1'bx)
+  lane0_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     xfm_rd_valid + spec_valid + drain_rd_valid <= 2'd1);
-  lane1_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || (^{xfm_rd_valid, acc_rd_ok}) === 1'bx)
+  lane1_single : assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     !(xfm_rd_valid && acc_rd_ok));
 
   // return pipeline, matching pin register, access and read register
