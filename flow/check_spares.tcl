@@ -133,7 +133,7 @@ dict for {group insts} $groups {
       fail "spare flop [$inst getName] is on [$net getName], which no clock port drives ungated"
       continue
     }
-    if {![dict exists $leaves $net]} {
+    if {$spare_leaves eq "functional" && ![dict exists $leaves $net]} {
       fail "spare flop [$inst getName] is on [$net getName], which clocks no other flop"
     }
     if {[[$inst findITerm SI] getNet] eq "NULL"} {

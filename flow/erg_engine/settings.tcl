@@ -49,6 +49,8 @@ set scan_band 5.0
 set untimed_ports {core_rst_n ring_rst_n}
 
 # clock tree
+# spare flops join functional leaves after the tree
+set spare_leaves functional
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5

@@ -46,6 +46,9 @@ set scan_band 5.0
 set untimed_ports {core_rst_n ring_rst_n}
 
 # clock tree
+# The top's spare groups stand in the channels, over 100 um from the
+# band's flops, so the tree builder gives them leaves of their own.
+set spare_leaves tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # hang each on the nearest functional leaf of its clock once the tree stands.
 set spare_clocks {}
 foreach inst [$block getInsts] {
+  if {$spare_leaves ne "functional"} break
   if {![string match SDFH* [[$inst getMaster] getName]] || [spare_group_of [$inst getName]] eq ""} continue
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
@@ -89,6 +90,7 @@ puts "spare flops on [dict size $hung] functional leaves"
 # more wire and load than the tree builder sized it for.
 estimate_parasitics -placement
 set upsized 0
+set split_leaves 0
 foreach name [dict keys $hung] {
   set net [$block findNet $name]
   set driver NULL
@@ -109,8 +111,32 @@ foreach name [dict keys $hung] {
   }
   puts [format "leaf %s: %d sinks, %d spares, %s, slew %.1f ps" $name [llength $sinks] [dict get $hung $name] \
     [[$driver getMaster] getName] $slew]
+
+  # A leaf that still misses the slew drives its spare flops through one
+  # buffer of their own, placed among them, so they stay on this leaf.
+  if {$slew > $clock_sink_slew} {
+    set spare_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [spare_group_of [$inst getName]] eq ""} continue
+      lappend spare_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + [microns $x]}]
+      set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set count [llength $spare_pins]
+    if {$count > 0} {
+      set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $spare_pins -location $location \
+        -buffer_name ${name}_spares -net_name ${name}_spares
+      incr split_leaves
+      puts [format "leaf %s: %d spare flops behind a buffer of their own" $name $count]
+    }
+  }
 }
-puts "leaf drivers upsized: $upsized"
+puts "leaf drivers upsized: $upsized, leaves split for spares: $split_leaves"
 detailed_placement
 
 # The port delays count from the mean arrival of the tree, so the
