@@ -108,3 +108,8 @@ reason = "status bits read by the ring through two-flop synchronizers, one per b
 scheme = "synchroniser"
 from = ["u_status.clear_toggle"]
 reason = "a STATUS write toggles this flop; the core domain synchronizes it and turns each change into a one-cycle clear pulse"
+
+# multiplier pipelines
+[[retimed]]
+registers = ["u_bfly4.g_product*.u_cmul.*", "u_target_pass.u_ramp.*", "u_target_pass.u_kernel.*"]
+reason = "synthesis recodes the partial-product registers of every pipelined complex multiplier, so their names and encodings differ from the RTL; the placed netlist is proved equal to the RTL by the flow's equivalence check (make equiv)"
