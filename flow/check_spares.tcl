@@ -133,7 +133,17 @@ dict for {group insts} $groups {
       fail "spare flop [$inst getName] is on [$net getName], which no clock port drives ungated"
       continue
     }
-    if {$spare_leaves eq "functional" && ![dict exists $leaves $net]} {
+    # A leaf that could not meet the sink slew drives its spares through one
+    # buffer of their own, which counts as that leaf.
+    set leaf $net
+    if {![dict exists $leaves $leaf]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+    }
+    if {$spare_leaves eq "functional" && ![dict exists $leaves $leaf]} {
       fail "spare flop [$inst getName] is on [$net getName], which clocks no other flop"
     }
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
