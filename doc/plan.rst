@@ -325,3 +325,20 @@ Ring ports                             10 ns at the top, 8 ns at an engine
 Scan-shift port delays                 30% of the 10 ns shift period
 Latency                                8,430 cycles against 9,240
 =====================================  =========================================
+
+RTL freeze
+----------
+
+The RTL is frozen. Revision A0's outlines, from the routed pass that the
+freeze rests on:
+
+==============  ==================  ============  ===========
+Level           Die (um)            Area (um2)    Utilization
+==============  ==================  ============  ===========
+``erg_engine``  117.23 x 148.50     17,409        52.0%
+``houlton_erg`` 533.52 x 333.45     177,900       81.5%
+==============  ==================  ============  ===========
+
+From here on, an RTL change needs a reason from a report, a review or a
+failing test. Revision B0 is a patch in ``eco/`` applied to a copy of the
+frozen RTL, never an edit of ``rtl/``.
