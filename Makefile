@@ -249,6 +249,35 @@ test-checks: $(call stage_db,$(CHECK_STAGE))
 	grep -q "^FAIL: .* unconstrained endpoints" $(call check_log,unmatched)
 	grep -h "^FAIL" $(call check_log,damaged) $(call check_log,unmatched)
 
+# flat timing of the final layouts
+.PHONY: flat-timing signoff
+FLAT_DIR ?= build/flat
+FLAT_ENGINE_DIR ?= $(patsubst %/views,%,$(ENGINE_VIEWS))
+FLAT_TOP_DIR ?= build/houlton_erg
+FLAT_SDC_DIR ?= constraints/houlton_erg
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	for run in func.ss func.ff scan.ss scan.ff; do \
+	  FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_SDC=$(FLAT_SDC_DIR)/$${run%.*}.sdc FLAT_DIR=$(FLAT_DIR) \
+	  FLAT_ENGINE_DIR=$(FLAT_ENGINE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_MACRO_LIBS="$(SRAM_LIB)" FLAT_MACRO_LEFS="$(SRAM_LEF)" \
+	    $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -hE "^(FAIL|Error|flat)" $(FLAT_DIR)/$$run.log; \
+	  grep -q "^flat $$run setup" $(FLAT_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# sign-off of both levels and the checks on their final layouts
+signoff:
+	signoff run signoff/erg_engine.toml
+	signoff run signoff/houlton_erg.toml
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine CHECK_STAGE=5_final check-spares check-targets check-vt
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg SCAN_STAGE=5_final scan-shift
+	$(MAKE) xcheck
+	$(MAKE) flat-timing
+
 # engine flow for CI
 ci-flow:
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine place
