@@ -2,16 +2,16 @@ name,figure,value
 erg_engine,bench_echo_samples_per_kcycle,1000
 erg_engine,bench_latency_cycles,8430
 erg_engine,bench_targets_per_symbol,4
-erg_engine,cell_area_um2,5655.54
+erg_engine,cell_area_um2,5676.5
 erg_engine,core_area_um2,16839.9
 erg_engine,die_area_um2,17409.2
 erg_engine,excepted_endpoints,36
 erg_engine,exceptions,14
-erg_engine,hold_slack_ns,0.008463
+erg_engine,hold_slack_ns,0.008319
 erg_engine,max_delays_ns,10.943
 erg_engine,period_ns,0.943
-erg_engine,power_mw,17.0354
-erg_engine,setup_slack_ns,0.024545
+erg_engine,power_mw,17.0722
+erg_engine,setup_slack_ns,0.038086
 erg_engine,synth_cells,32111
 erg_engine,timed_endpoints,21904
-erg_engine,wire_length_um,289129
+erg_engine,wire_length_um,288651
