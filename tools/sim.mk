@@ -80,7 +80,7 @@ xcheck:
 # the Liberty functions. The top's chains run through every engine first.
 SCAN_STAGE ?= 2_place
 SCAN_DIR = $(BUILD_DIR)/scan_shift
-SCAN_ENGINE_DIR ?= $(patsubst %/views,%,$(ENGINE_VIEWS))
+SCAN_ENGINE_DIR ?= build/erg_engine
 SCAN_NETLISTS = $(BUILD_DIR)/$(SCAN_STAGE).v
 SCAN_LOGS = $(LOG_DIR)/2_place.log
 ifeq ($(LEVEL),houlton_erg)
