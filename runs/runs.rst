@@ -56,4 +56,24 @@ named in the first column.
      - not routed
      - 7,382 own cells
 
-The sign-off command's own runs are recorded in the records that used them.
+   * - ``engine_signoff_2``
+     - erg_engine
+     - signed off
+     - +38.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 32,111
+   * - ``top_signoff``
+     - houlton_erg
+     - signed off
+     - +85.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,375 own cells
+
+The last two rows are sign-off's extracted figures; the others are the
+flow's. The sign-off command's runs are recorded in the records named.
