@@ -27,7 +27,9 @@ test or run that covers the case; where that does not exist yet, it says so.
        slot's access rate). The top is fed at the strap segments under each
        bump's pad, 40 um or less apart per rail. The drop is shared 1.0%
        engine and 2.0% top.
-     - Power and drop at both levels on the first routed pass (not run yet).
+     - Sign-off's power and drop at both levels: 9.1 mW for an engine's
+       eight banks, 0.44% engine drop, 0.98% top drop fed at the bumps
+       (``runs/engine_signoff_2.rst``, ``runs/top_signoff.rst``).
    * - R2
      - The B0 clip flag must catch a one-cycle saturation, so it needs a
        ``core_clk`` flop on an ungated leaf and a core-domain clear. Neither
@@ -38,7 +40,9 @@ test or run that covers the case; where that does not exist yet, it says so.
        synchronized one-cycle clear pulse, the drain's saturation nets and
        drain-valid net, all kept through synthesis, and two spare scan flops
        on the ungated status leaf within 25 um of them.
-     - B0 ECO trial on the first routed engine, B0 bench run (not run yet).
+     - B0 ECO trial on the routed engine (``runs/b0_eco_trial.rst``) and
+       ``make check-spares`` (status spares on the done flop's leaf). The B0
+       bench run is not built yet.
    * - R3
      - The accumulator reads bin k while writing back an earlier bin. Under
        the digit-sum bank map a short lag collides often (576 a pass at a
@@ -95,14 +99,16 @@ test or run that covers the case; where that does not exist yet, it says so.
      - medium
      - The engine outline is recomputed from the first routed pass before
        the freeze, and the top's outline from it.
-     - The project's floorplan check on that routed pass (not run yet).
+     - The outline now plans for the measured growth; the signed-off engine
+       holds 52.0% (``make check-targets``, ``runs/engine_signoff_2.rst``).
    * - R9
      - With both clocks at 10 ns in scan shift, the 10 ns ring port budget
        leaves nothing for ``ring_tx_data``.
      - low
      - The locked port budgets bind in ``func``. The ``scan`` SDC sets its own
        port delays at 30% of the shift period.
-     - Timing in both modes at the top (not run yet).
+     - Sign-off's timing in both modes at the top, and ``make flat-timing``
+       (scan shift +3.54 ns flat).
    * - S1
      - In B0, a re-alignment makes an engine's next ``in_start`` come later
        than 9,216 cycles. A drain timed by the slot count would restart,
