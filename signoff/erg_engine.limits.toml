@@ -29,3 +29,8 @@ ir_drop_pct = 1.0              # the engine's share of the 3% static drop
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 52% utilization of the routed engine, 17,409 um2
+[[goal]]
+figure = "die_area_um2"
+max = 17600

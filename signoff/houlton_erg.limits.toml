@@ -73,3 +73,9 @@ min = 4
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9240
+
+# outline at RTL freeze: two rows of four engines at 12 um channels, about
+# 2:1 with the long side south, 177,900 um2
+[[goal]]
+figure = "die_area_um2"
+max = 181000
