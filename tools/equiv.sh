@@ -28,7 +28,8 @@ dont_care=free
 if grep -qE "^(x|undriven|full_case|parallel_case)\b" "$work/in/ref.findings"; then
   dont_care=dont_care
 fi
-lib_list=$(printf "'%s', " $SYNTH_LIBS | sed 's/, $//')
+# The job runs in its own folder, so the libraries go by their real paths.
+lib_list=$(for lib in $SYNTH_LIBS; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']

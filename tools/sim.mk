@@ -56,7 +56,7 @@ endef
 
 bench: bench-verilator bench-sim
 
-$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_FILE_LIST) $(shell cat $(BENCH_FILE_LIST))
+$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_FILE_LIST) $(filter-out +%,$(shell cat $(BENCH_FILE_LIST))) $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/verilator \
 	  --top-module $(BENCH_TOP) -f $(BENCH_FILE_LIST) $(BENCH_SOURCES) -o $(BENCH_TOP) \

@@ -25,7 +25,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 if {$env(SYNTH_KEEP_MODULES) ne ""} {
-  set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
+  set_keep_hierarchy -ports {*}$env(SYNTH_KEEP_MODULES)
 }
 
 # constraints
@@ -38,5 +38,5 @@ synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
-write_netlist -flat $out/$top.v
+write_netlist -flat -paths $out/$top.v
 write_register_record -flat $out/registers.tsv
