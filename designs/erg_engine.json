@@ -49,6 +49,8 @@
   "bench": {
     "top": "houlton_erg_tb",
     "files": [
+      "rtl/erg_lockup.sv",
+      "rtl/erg_trigger_accept.sv",
       "rtl/erg_symbol_timer.sv",
       "rtl/erg_target_table.sv",
       "rtl/erg_doppler.sv",
@@ -58,7 +60,9 @@
       "rtl/houlton_erg.sv",
       "tb/houlton_erg_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

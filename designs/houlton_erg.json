@@ -20,6 +20,8 @@
     "rtl/erg_status.sv",
     "rtl/erg_engine_seq.sv",
     "rtl/erg_engine.sv",
+    "rtl/erg_lockup.sv",
+    "rtl/erg_trigger_accept.sv",
     "rtl/erg_symbol_timer.sv",
     "rtl/erg_target_table.sv",
     "rtl/erg_doppler.sv",
@@ -58,7 +60,9 @@
     "files": [
       "tb/houlton_erg_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -38,7 +38,7 @@ def main():
     parser.add_argument("engine_lef")
     parser.add_argument("--max-channel", type=float, default=12.0)
     parser.add_argument("--aspect", type=float, default=2.0, help="planned width over height")
-    parser.add_argument("--aspect-tolerance", type=float, default=0.25)
+    parser.add_argument("--aspect-tolerance", type=float, default=0.05, help="share of the planned aspect")
     args = parser.parse_args()
 
     die, blocks = read_def(args.def_file)

@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_count 0
+set gate_count 0
 set boxes {}
 dict for {group insts} $groups {
   set flops 0
@@ -51,11 +52,17 @@ dict for {group insts} $groups {
     set right [expr {max($right, [microns [$box xMax]])}]
     set top [expr {max($top, [microns [$box yMax]])}]
   }
-  if {!$flops || !$gates} {
-    fail "spare group $group has $flops flops and $gates gates"
+  # A group far from the level's flops may hold gates only; the level as a
+  # whole mixes gates and flops.
+  if {!$gates} {
+    fail "spare group $group has $flops flops and no gates"
   }
   incr flop_count $flops
+  incr gate_count $gates
   lappend boxes [list $left $bottom $right $top]
+}
+if {[dict size $groups] && (!$flop_count || !$gate_count)} {
+  fail "the spares hold $flop_count flops and $gate_count gates, not a mix"
 }
 if {![dict size $groups]} {
   fail "no spare groups"
@@ -143,7 +150,7 @@ dict for {group insts} $groups {
         }
       }
     }
-    if {$spare_leaves eq "functional" && ![dict exists $leaves $leaf]} {
+    if {![dict exists $leaves $leaf]} {
       fail "spare flop [$inst getName] is on [$net getName], which clocks no other flop"
     }
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
@@ -157,6 +164,39 @@ dict for {group insts} $groups {
   }
 }
 puts "spare flop clocks: [join [lmap {clock count} $clocks {string cat "$clock $count"}] {, }]"
+
+# clock slew at every spare flop
+# The tree aims at the sink slew at the slow corner, and a spare flop on a
+# functional leaf must not break it.
+if {$::env(CHECK_STAGE) ni {1_floorplan 2_place}} {
+  set ::clock_tree_built 1
+}
+read_constraints
+set_propagated_clock [all_clocks]
+if {$::env(CHECK_STAGE) in {4_route 5_final}} {
+  set_extraction_rules_file $::env(RCX_RULES)
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
+set worst_slew 0.0
+set worst_flop ""
+set slew_count 0
+dict for {group insts} $groups {
+  foreach inst $insts {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    incr slew_count
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_flop [$inst getName]
+    }
+    if {$slew > $clock_sink_slew} {
+      fail [format "spare flop %s sees %.1f ps of clock slew, over %.0f ps" [$inst getName] $slew $clock_sink_slew]
+    }
+  }
+}
+puts [format "spare flop clock slew: worst %.1f ps (%s) over %d flops, limit %.0f ps" $worst_slew $worst_flop $slew_count $clock_sink_slew]
 
 # status leaf
 if {[dict exists $spare_status_anchors $::env(DESIGN_TOP)]} {

@@ -48,7 +48,7 @@ if {![info exists target_utilization]} {
 }
 
 # bank pairs
-if {[info exists bank_channel]} {
+if {[info exists min_bank_channel]} {
   set banks [dict create]
   foreach inst $macros {
     if {![regexp {u_bank_([ab])([0-3])} [$inst getName] -> set_name index]} {
@@ -71,9 +71,14 @@ if {[info exists bank_channel]} {
     if {[[dict get $banks $index b] getOrient] ne "R0"} {
       fail "bank b$index is [[dict get $banks $index b] getOrient], not R0"
     }
+    # The four pairs share the core's width evenly.
+    set bank_channel [expr {[microns [$core dx]] / 4.0 - ($a_right - $a_left) - ($b_right - $b_left)}]
     set channel [expr {$b_left - $a_right}]
     if {abs($channel - $bank_channel) > 0.5} {
       fail [format "channel of pair %d is %.2f um, not %.1f" $index $channel $bank_channel]
+    }
+    if {$channel < $min_bank_channel - 0.001} {
+      fail [format "channel of pair %d is %.2f um, under %.1f" $index $channel $min_bank_channel]
     }
     foreach top [list $a_top $b_top] {
       if {[microns [$core yMax]] - $top > 0.05} {
@@ -111,7 +116,10 @@ if {[info exists engine_gap]} {
     lassign [box_microns $core] core_left core_bottom core_right core_top
     set width [expr {$right - $left}]
     set height [expr {$top - $bottom}]
-    set want_left [expr {$core_left + $engine_gap + $column * ($width + $engine_gap)}]
+    # The column step is rounded down to the 0.432 um grid of the engines'
+    # tracks, so that no channel grows past the gap.
+    set column_step [expr {floor(($width + $engine_gap) / 0.432 + 1e-6) * 0.432}]
+    set want_left [expr {$core_left + $engine_gap + $column * $column_step}]
     set want_bottom [expr {$core_bottom + $logic_band + $row * ($height + $engine_gap)}]
     if {abs($left - $want_left) > 0.5 || abs($bottom - $want_bottom) > 0.5} {
       fail [format "engine %d stands at %.1f %.1f, not at %.1f %.1f" $index $left $bottom $want_left $want_bottom]
@@ -254,6 +262,9 @@ proc scan_loads {net} {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
+    } elseif {[is_lockup $inst] && [[$iterm getMTerm] getName] eq "D"} {
+      incr ::chain_latches
+      lappend found {*}[scan_loads [[$inst findITerm Q] getNet]]
     } elseif {[is_repeater $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
@@ -288,6 +299,7 @@ foreach {clock ports} $scan_chains {
     lassign $pair in_port out_port
     incr chain_count
     set net [chain_start_net $in_port]
+    set ::chain_latches 0
     set length 0
     set last ""
     while {1} {
@@ -315,8 +327,48 @@ foreach {clock ports} $scan_chains {
     } elseif {[is_first_stage $last $clock $clocks_by_inst $untimed_ports]} {
       fail "chain $in_port ends on the synchronizer stage [$last getName]"
     }
-    puts "chain $in_port -> $out_port: $clock, $length flops"
+    puts "chain $in_port -> $out_port: $clock, $length flops, $::chain_latches lockup latches"
   }
+}
+
+# lockup latches
+# Every scan output of a macro feeds one lockup latch, clocked from the net
+# on the macro's clock pin, and nothing else but repeaters.
+if {[info exists lockup_handovers]} {
+  set latch_count 0
+  foreach inst $macros {
+    if {![string match $lockup_macros [$inst getName]]} continue
+    foreach {out_pin clock_pin} $lockup_handovers {
+      set net [[$inst findITerm $out_pin] getNet]
+      if {$net eq "NULL"} {
+        fail "[$inst getName]/$out_pin drives nothing"
+        continue
+      }
+      set latches {}
+      set others {}
+      foreach iterm [loads_past_repeaters $net] {
+        set load [$iterm getInst]
+        if {[is_lockup $load] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend latches $load
+        } else {
+          lappend others [$load getName]
+        }
+      }
+      if {[llength $latches] != 1 || [llength $others]} {
+        fail "hand-over [$inst getName]/$out_pin has [llength $latches] lockup latches and loads [join $others { }]"
+        continue
+      }
+      set latch [lindex $latches 0]
+      set latch_clock [[$latch findITerm CLK] getNet]
+      set macro_clock [[$inst findITerm $clock_pin] getNet]
+      if {$latch_clock eq "NULL" || $latch_clock ne $macro_clock} {
+        fail "lockup latch [$latch getName] is not clocked from [$inst getName]/$clock_pin"
+        continue
+      }
+      incr latch_count
+    }
+  }
+  puts "lockup latches: $latch_count at the hand-overs out of $lockup_macros"
 }
 foreach inst $flops {
   if {![dict exists $chained $inst]} {

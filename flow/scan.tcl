@@ -32,7 +32,8 @@ proc swap_scan_flops {} {
   }
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL)} $name]} {
+    # The RTL's lockup latches stay latches.
+    if {[regexp {^(DFF|DHL|DLL)} $name] && ![string match *u_lockup.u_latch [$inst getName]]} {
       error "[$inst getName] ($name) has no scan twin"
     }
   }
@@ -200,4 +201,135 @@ proc connect_scan_output {bterm net} {
     }
     odb::dbInst_destroy $driver
   }
+}
+
+# Lockup latches
+# Where a chain leaves a macro's clock tree for another tree, a latch that
+# is open while the launching clock is low holds the shifted bit through the
+# high phase, so the next tree may be late by up to half a period. The RTL
+# has the latches between engines; this adds those where a chain leaves a
+# macro for the level's own flops. Each stands beside the macro's scan
+# output, and the clock stage hangs every lockup latch on the net of its
+# macro's clock pin, the launching side, once the tree is built.
+proc insert_lockup_latches {macro_pattern handovers latch_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $latch_master]
+  if {$master eq "NULL"} {
+    error "no lockup latch master $latch_master"
+  }
+  set latches {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $macro_pattern [$inst getName]]} continue
+    foreach {out_pin clock_pin} $handovers {
+      set source [$inst findITerm $out_pin]
+      if {$source eq "NULL"} {
+        error "[$inst getName] has no pin $out_pin"
+      }
+      set net [$source getNet]
+      if {$net eq "NULL"} continue
+      set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      set ports [$net getBTerms]
+      if {![llength $loads] && ![llength $ports]} continue
+      # Hand-overs between engines have their latches in the RTL.
+      if {[llength [lmap iterm $loads {expr {[is_lockup [$iterm getInst]] ? 1 : [continue]}}]]} continue
+      set name [lockup_name $inst $out_pin]
+      set latch [odb::dbInst_create $block $master $name]
+      set held [odb::dbNet_create $block ${name}_q]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $held
+      }
+      foreach bterm $ports {
+        $bterm disconnect
+        $bterm connect $held
+      }
+      [$latch findITerm D] connect $net
+      [$latch findITerm Q] connect $held
+      set clock_net [[$inst findITerm $clock_pin] getNet]
+      if {$clock_net eq "NULL"} {
+        error "[$inst getName]/$clock_pin has no net for the lockup latch"
+      }
+      [$latch findITerm CLK] connect $clock_net
+      # just outside the macro, below its pin
+      set pin_box [$source getBBox]
+      set macro_box [$inst getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {[$macro_box yMin] - [dbu 3.0]}]
+      if {[$pin_box yMin] > [$macro_box yMin]} {
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      }
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      lappend latches [list $latch $inst $clock_pin]
+    }
+  }
+  puts "scan: [llength $latches] lockup latches"
+  return $latches
+}
+
+# loads of a net, past buffers and inverters
+proc loads_past_repeaters {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[loads_past_repeaters [$output getNet]]
+        }
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc is_lockup {inst} {
+  return [string match DLL* [[$inst getMaster] getName]]
+}
+
+proc lockup_name {inst pin} {
+  return "lockup_[$inst getName]_[regsub -all {[^A-Za-z0-9]} $pin _]"
+}
+
+# macro and clock pin that launch into a lockup latch
+# (through the repeaters that repair may have put between them)
+proc lockup_source {latch handovers} {
+  set net [[$latch findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set pin [[$driver getMTerm] getName]
+      foreach {out_pin clock_pin} $handovers {
+        if {$pin eq $out_pin} {
+          return [list $inst $clock_pin]
+        }
+      }
+      return {}
+    }
+    if {![is_repeater $inst]} {
+      return {}
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
 }

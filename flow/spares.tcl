@@ -314,6 +314,16 @@ proc spare_group {name units origins slots masters clock_net} {
   return [list $left $bottom $right $top]
 }
 
+# distance to the nearest flop with an ungated clock
+proc ungated_flop_distance {flops x y} {
+  set best inf
+  foreach flop $flops {
+    lassign $flop flop_x flop_y
+    set best [expr {min($best, hypot($flop_x - $x, $flop_y - $y))}]
+  }
+  return $best
+}
+
 # nearest flop with an ungated clock
 proc ungated_clock_near {flops x y} {
   set best ""
@@ -420,7 +430,13 @@ proc spare_place {row_map_name units flops status_leaf kind index x y} {
   if {$kind eq "status"} {
     set units 1
   }
-  set masters [spare_unit_masters $units]
+  # A group far from every flop that could lend it a leaf holds gates only,
+  # so that no spare flop needs a leaf of its own.
+  set with_flops 1
+  if {$kind ne "status" && [info exists ::spare_flop_reach] && [ungated_flop_distance $flops $x $y] > $::spare_flop_reach} {
+    set with_flops 0
+  }
+  set masters [spare_unit_masters $units $with_flops]
   set gap [expr {$::spare_gap_sites * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]}]
   set slots [spare_pack $masters [dbu $::spare_block_width] $gap]
   set origins [spare_fit row_map [expr {[lindex $slots end 0] + 1}] $x $y 10.0]
@@ -430,13 +446,19 @@ proc spare_place {row_map_name units flops status_leaf kind index x y} {
   if {$kind eq "status"} {
     return [spare_group status 1 $origins $slots $masters $status_leaf]
   }
-  return [spare_group group$index $units $origins $slots $masters [ungated_clock_near $flops $x $y]]
+  set clock_net NULL
+  if {$with_flops} {
+    set clock_net [ungated_clock_near $flops $x $y]
+  }
+  return [spare_group group$index $units $origins $slots $masters $clock_net]
 }
 
-proc spare_unit_masters {units} {
+proc spare_unit_masters {units {with_flops 1}} {
   set masters {}
   for {set unit 0} {$unit < $units} {incr unit} {
-    lappend masters [spare_master $::spare_tie] [spare_master $::spare_flop] [spare_master $::spare_flop]
+    if {$with_flops} {
+      lappend masters [spare_master $::spare_tie] [spare_master $::spare_flop] [spare_master $::spare_flop]
+    }
     set count 0
     foreach gate $::spare_gates {
       if {$count % 3 == 0} {
@@ -486,19 +508,40 @@ proc add_spares {} {
     }
     # Repair would rebuild the kept nets under other names.
     set points {}
+    set specs {}
     foreach spec [dict get $anchors nets] {
       set found [anchor_points $spec]
       if {![llength $found]} {
         error "no net $spec for the status spares"
       }
       lappend points {*}$found
+      lappend specs $found
       if {[string first / $spec] < 0} {
         [spare_net $spec] setDoNotTouch 1
       }
     }
+    # The group stands where its farthest anchor net is nearest: each net
+    # counts by its nearest pin.
     set xs [lsort -real [lmap point $points {lindex $point 0}]]
     set ys [lsort -real [lmap point $points {lindex $point 1}]]
-    dict set fit status [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+    set best inf
+    for {set x [lindex $xs 0]} {$x <= [lindex $xs end]} {set x [expr {$x + 0.5}]} {
+      for {set y [lindex $ys 0]} {$y <= [lindex $ys end]} {set y [expr {$y + 0.5}]} {
+        set worst 0.0
+        foreach found $specs {
+          set near inf
+          foreach point $found {
+            set near [expr {min($near, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+          }
+          set worst [expr {max($worst, $near)}]
+        }
+        if {$worst < $best} {
+          set best $worst
+          dict set fit status [list $x $y]
+        }
+      }
+    }
+    puts [format "spares: status group aimed at %.1f %.1f, %.1f um from its farthest net" {*}[dict get $fit status] $best]
   }
 
   # ungated flops

@@ -38,7 +38,16 @@ module erg_symbol_timer
   logic apply;
   logic [POSITION_W-1:0] start_position;
 
-  assign accept = trigger && enable && !aligned;
+  logic accept_any;
+
+  erg_trigger_accept u_accept (
+    .trigger(trigger),
+    .enable(enable),
+    .aligned(aligned),
+    .accept_any(accept_any),
+    .accept(accept)
+  );
+
   assign boundary = running && position == '0 && engine == 3'd0;
   assign apply = (accept && (!running || boundary)) || (pending && enable && boundary);
   assign start_position = accept ? '0 : pending_position;

@@ -202,11 +202,24 @@ module houlton_erg
   logic [NUM_ENGINES-1:0]               out_valid;
   logic [NUM_ENGINES-1:0][SAMPLE_W-1:0] out_i;
   logic [NUM_ENGINES-1:0][SAMPLE_W-1:0] out_q;
-  logic [NUM_ENGINES:0][4:0]            scan_chain;
+  logic [NUM_ENGINES:1][4:0]            scan_chain;
+  logic [NUM_ENGINES-1:0][4:0]          scan_into;
 
   // The engines' chains are joined in ring order here and stitched to the
-  // top's own chains in the layout.
-  assign scan_chain[0] = scan_in;
+  // top's own chains in the layout. Each hand-over from one engine's clock
+  // tree to the next passes a lockup latch, which holds the shifted bit
+  // while the launching clock is high.
+  assign scan_into[0] = scan_in;
+
+  for (genvar engine = 1; engine < NUM_ENGINES; engine++) begin : g_lockup
+    for (genvar chain = 0; chain < 5; chain++) begin : g_chain
+      erg_lockup u_lockup (
+        .clk(chain == 4 ? ring_clk : core_clk),
+        .d(scan_chain[engine][chain]),
+        .q(scan_into[engine][chain])
+      );
+    end
+  end
 
   erg_engine u_engine0 (
     .core_clk(core_clk),
@@ -227,7 +240,7 @@ module houlton_erg
     .ring_tx_data(ring_data[1]),
     .ring_tx_frame(ring_frame[1]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[0]),
+    .scan_in(scan_into[0]),
     .scan_out(scan_chain[1])
   );
 
@@ -250,7 +263,7 @@ module houlton_erg
     .ring_tx_data(ring_data[2]),
     .ring_tx_frame(ring_frame[2]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[1]),
+    .scan_in(scan_into[1]),
     .scan_out(scan_chain[2])
   );
 
@@ -273,7 +286,7 @@ module houlton_erg
     .ring_tx_data(ring_data[3]),
     .ring_tx_frame(ring_frame[3]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[2]),
+    .scan_in(scan_into[2]),
     .scan_out(scan_chain[3])
   );
 
@@ -296,7 +309,7 @@ module houlton_erg
     .ring_tx_data(ring_data[4]),
     .ring_tx_frame(ring_frame[4]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[3]),
+    .scan_in(scan_into[3]),
     .scan_out(scan_chain[4])
   );
 
@@ -319,7 +332,7 @@ module houlton_erg
     .ring_tx_data(ring_data[5]),
     .ring_tx_frame(ring_frame[5]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[4]),
+    .scan_in(scan_into[4]),
     .scan_out(scan_chain[5])
   );
 
@@ -342,7 +355,7 @@ module houlton_erg
     .ring_tx_data(ring_data[6]),
     .ring_tx_frame(ring_frame[6]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[5]),
+    .scan_in(scan_into[5]),
     .scan_out(scan_chain[6])
   );
 
@@ -365,7 +378,7 @@ module houlton_erg
     .ring_tx_data(ring_data[7]),
     .ring_tx_frame(ring_frame[7]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[6]),
+    .scan_in(scan_into[6]),
     .scan_out(scan_chain[7])
   );
 
@@ -388,7 +401,7 @@ module houlton_erg
     .ring_tx_data(ring_data[8]),
     .ring_tx_frame(ring_frame[8]),
     .scan_en(scan_en),
-    .scan_in(scan_chain[7]),
+    .scan_in(scan_into[7]),
     .scan_out(scan_chain[8])
   );
 

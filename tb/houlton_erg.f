@@ -8,6 +8,7 @@ rtl/erg_drain.sv
 rtl/erg_echo_merge.sv
 rtl/erg_engine.sv
 rtl/erg_engine_seq.sv
+rtl/erg_lockup.sv
 rtl/erg_load.sv
 rtl/erg_octant_table.sv
 rtl/erg_param_bcast.sv
@@ -18,11 +19,14 @@ rtl/erg_ring_node.sv
 rtl/erg_sram_256x34.sv
 rtl/erg_status.sv
 rtl/erg_symbol_timer.sv
+rtl/erg_trigger_accept.sv
 rtl/erg_sync.sv
 rtl/erg_target_pass.sv
 rtl/erg_target_table.sv
 rtl/erg_twiddle.sv
 rtl/erg_xbar.sv
 rtl/houlton_erg.sv
++incdir+tb
 tb/models/fakeram7_256x34.v
 tb/models/ICGx1_ASAP7_75t_R.v
+tb/models/DLLx1_ASAP7_75t_R.v

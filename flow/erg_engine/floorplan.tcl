@@ -32,14 +32,40 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The width holds four pairs back to back; the height brings cells and
-# banks to the target utilization.
-set pair_width [expr {2 * $bank_width + $bank_channel}]
-set core_width [snap [expr {4 * $pair_width}] $site_width ceil]
 # Scan, spares, the tree and repair grow the synthesized cells by a measured
 # factor, and the target holds for the routed block.
 set cell_area [expr {$cell_area * $routed_growth}]
-set core_height [snap [expr {($cell_area + $bank_area) / ($target_utilization * $core_width)}] $row_height ceil]
+set core_area [expr {($cell_area + $bank_area) / $target_utilization}]
+
+# The width comes from the top's aspect target. Eight engines in two rows of
+# four give the top a die of
+#   W = 4 w + 5 g + 2 M          (w: engine die width, g: channel, M: margin)
+#   H = b + 2 h + g + 2 M        (h: engine die height, b: logic band)
+# and W = a H with w = c + 2 m, h = S / (u c) + 2 m (c: core width, m: the
+# engine's margin, S / u: the core area at utilization u). That gives
+#   4 c^2 + (K1 - K2) c - 2 a S / u = 0
+#   K1 = 8 m + 5 g + 2 M,  K2 = a (b + 4 m + g + 2 M)
+# and the height then follows from utilization as before. The extra width
+# over four abutted bank pairs widens the bank channels and the pin edge.
+set top [interp create]
+$top eval [list source flow/houlton_erg/outline.tcl]
+foreach name {engine_gap logic_band core_margin engine_columns} {
+  set top_$name [$top eval [list set $name]]
+}
+interp delete $top
+if {$top_engine_columns != 4} {
+  error "the width rule assumes four engines a row, the top has $top_engine_columns"
+}
+set k1 [expr {8 * $core_margin + 5 * $top_engine_gap + 2 * $top_core_margin}]
+set k2 [expr {$top_aspect * ($top_logic_band + 4 * $core_margin + $top_engine_gap + 2 * $top_core_margin)}]
+set core_width [expr {(-($k1 - $k2) + sqrt(($k1 - $k2) ** 2 + 32.0 * $top_aspect * $core_area)) / 8.0}]
+set core_width [snap $core_width $site_width ceil]
+set bank_channel [expr {$core_width / 4.0 - 2 * $bank_width}]
+if {$bank_channel < $min_bank_channel} {
+  error [format "bank channel %.2f um is under %.2f um" $bank_channel $min_bank_channel]
+}
+set core_height [snap [expr {$core_area / $core_width}] $row_height ceil]
+puts [format "width rule: top aspect %.2f, K1 %.2f, K2 %.2f, bank channel %.2f um" $top_aspect $k1 $k2 $bank_channel]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts "core $core_width x $core_height um, cells $cell_area um2, banks $bank_area um2"

@@ -6,7 +6,10 @@ set core_margin 1.08
 set target_utilization 0.52
 # routed over synthesized cell area, from the first routed pass
 set routed_growth 1.22
-set bank_channel 10.9
+# The width follows from the top's aspect target (width over height).
+set top_aspect 2.0
+# narrowest channel between the two banks of a pair
+set min_bank_channel 10.9
 set macro_halo 1.0
 set channel_density 50
 
@@ -49,8 +52,6 @@ set scan_band 5.0
 set untimed_ports {core_rst_n ring_rst_n}
 
 # clock tree
-# spare flops join functional leaves after the tree
-set spare_leaves functional
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5

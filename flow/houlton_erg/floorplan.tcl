@@ -24,6 +24,9 @@ set engine_rows [expr {[dict size $engines] / $engine_columns}]
 # The row step is kept on whole rows and rounded down, so the channel
 # between the rows stays within its 12 um.
 set row_step [snap [expr {$engine_height + $engine_gap}] $row_height floor]
+# Likewise the column step stays on the 0.432 um grid that keeps the
+# engines' tracks on the top's, rounded down.
+set column_step [snap [expr {$engine_width + $engine_gap}] 0.432 floor]
 # Gaps between the engines and round them serve as wiring channels; the band
 # below holds the capture, timer, table and echo logic.
 set core_width [snap [expr {$engine_columns * $engine_width + ($engine_columns + 1) * $engine_gap}] 0.432 ceil]
@@ -48,7 +51,7 @@ dict for {index inst} $engines {
   if {$row % 2} {
     set column [expr {$engine_columns - 1 - $column}]
   }
-  set x [snap [expr {$core_margin + $engine_gap + $column * ($engine_width + $engine_gap)}] 0.432]
+  set x [expr {[snap [expr {$core_margin + $engine_gap}] 0.432] + $column * $column_step}]
   set y [snap [expr {$core_margin + $logic_band + $row * $row_step}] $row_height]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM

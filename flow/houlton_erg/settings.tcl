@@ -2,11 +2,12 @@
 
 # floorplan
 set site_name asap7sc7p5t
-set core_margin 2.16
-set engine_gap 12.0
-set logic_band 20.0
-set engine_columns 4
+# outline terms, which the engine's width rule reads too
+source flow/houlton_erg/outline.tcl
 set macro_halo 1.0
+
+# trigger acceptance, which revision B0 changes in metal
+set eco_kept_cells {u_symbol_timer.u_accept.*}
 
 # pins
 set south_pin_layer M3
@@ -43,12 +44,20 @@ set scan_chains {
   ring_clk {{u_engine7/scan_out[4] scan_out[4]}}
 }
 set scan_band 5.0
+# Lockup latches where a chain leaves an engine's tree: the engine's scan
+# outputs, each with the engine's clock pin that launches it.
+set lockup_latch DLLx1_ASAP7_75t_R
+set lockup_macros u_engine*
+set lockup_handovers {
+  scan_out[0] core_clk scan_out[1] core_clk scan_out[2] core_clk scan_out[3] core_clk
+  scan_out[4] ring_clk
+}
 set untimed_ports {core_rst_n ring_rst_n}
 
 # clock tree
-# The top's spare groups stand in the channels, over 100 um from the
-# band's flops, so the tree builder gives them leaves of their own.
-set spare_leaves tree
+# Spare groups farther than this from every top flop hold gates only, so
+# that each spare flop hangs on a leaf that clocks functional flops.
+set spare_flop_reach 15.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5

@@ -11,6 +11,9 @@ set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -density $place_density
 add_spares
 stitch_scan_chains $scan_chains $scan_band $untimed_ports
+if {[info exists lockup_handovers]} {
+  insert_lockup_latches $lockup_macros $lockup_handovers $lockup_latch
+}
 
 # port buffers
 # Every switching port gets a buffer of its own, resets and chain ends

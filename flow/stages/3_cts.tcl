@@ -13,7 +13,6 @@ set block [ord::get_db_block]
 # hang each on the nearest functional leaf of its clock once the tree stands.
 set spare_clocks {}
 foreach inst [$block getInsts] {
-  if {$spare_leaves ne "functional"} break
   if {![string match SDFH* [[$inst getMaster] getName]] || [spare_group_of [$inst getName]] eq ""} continue
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
@@ -28,6 +27,21 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "spare flops off the tree: [llength $spare_clocks]"
+
+# lockup latches off the tree
+# Each latch takes the clock of the macro that launches into it, from the
+# net on the macro's clock pin, once the tree has built that net.
+set lockups {}
+foreach inst [$block getInsts] {
+  if {![is_lockup $inst]} continue
+  set source [lockup_source $inst $lockup_handovers]
+  if {![llength $source]} {
+    error "lockup latch [$inst getName] has no macro ahead of it"
+  }
+  lappend lockups [list $inst {*}$source]
+  [$inst findITerm CLK] disconnect
+}
+puts "lockup latches off the tree: [llength $lockups]"
 
 # The sink slew is set at the slow corner so that the typical one stays near 50 ps.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_sink_slew $clock_sink_slew
@@ -84,6 +98,12 @@ foreach entry $spare_clocks {
   dict incr hung [$best getName]
 }
 puts "spare flops on [dict size $hung] functional leaves"
+foreach entry $lockups {
+  lassign $entry latch macro clock_pin
+  set net [[$macro findITerm $clock_pin] getNet]
+  [$latch findITerm CLK] connect $net
+  puts "lockup latch [$latch getName] on [$net getName], the leaf of [$macro getName]/$clock_pin"
+}
 
 # leaf drivers up to the sink slew
 # Spare groups stand apart from the logic, so a leaf that takes them gets
