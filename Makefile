@@ -16,6 +16,8 @@ SDC_SCAN = constraints/$(LEVEL)/scan.sdc
 # level settings
 ENGINE_VIEWS ?= build/erg_engine/views
 ifeq ($(LEVEL),houlton_erg)
+# The timer's trigger acceptance keeps its boundary for the B0 change.
+SYNTH_KEEP_MODULES = erg_trigger_accept
 SYNTH_MACRO_LIBS = $(ENGINE_VIEWS)/erg_engine_SS.lib
 MACRO_LEFS = $(ENGINE_VIEWS)/erg_engine.lef
 MACRO_LIBS_SS = $(ENGINE_VIEWS)/erg_engine_SS.lib
@@ -53,7 +55,7 @@ STAGES = 1_floorplan 2_place 3_cts 4_route 5_final
 stage_db = $(BUILD_DIR)/$(1).odb
 
 
-.PHONY: check-vt check-channels test-mix-checks
+.PHONY: check-vt check-channels test-mix-checks test-lockup-check
 .PHONY: FORCE synth floorplan place cts route final gds handoff views picture equiv check check-targets test-checks ci-flow excerpts clean-level
 .DELETE_ON_ERROR:
 
@@ -88,7 +90,7 @@ $(BUILD_DIR)/kit/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
 
 # layout stages
 $(call stage_db,1_floorplan): $(NETLIST) $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) flow/stages/1_floorplan.tcl flow/lib.tcl flow/scan.tcl \
-                              flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl
+                              flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/houlton_erg/outline.tcl
 $(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl flow/scan.tcl
 $(call stage_db,3_cts): $(call stage_db,2_place) flow/stages/3_cts.tcl
 $(call stage_db,4_route): $(call stage_db,3_cts) flow/stages/4_route.tcl
@@ -167,7 +169,7 @@ check: $(call stage_db,$(CHECK_STAGE))
 check-targets: $(call stage_db,$(CHECK_STAGE))
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_targets.tcl > $(call check_log,targets) 2>&1 \
 	  || (grep -E "^(FAIL|Error)" $(call check_log,targets); exit 1)
-	grep -E "^(utilization|chain|targets)" $(call check_log,targets)
+	grep -E "^(utilization|chain|lockup|targets)" $(call check_log,targets)
 
 # spare groups
 .PHONY: check-spares
@@ -181,7 +183,10 @@ check-spares: $(call stage_db,$(CHECK_STAGE))
 # The patch goes onto a copy of the RTL, and the ECO reads the routed A0
 # database, so B0 takes a build folder of its own.
 A0_DIR ?= build/$(LEVEL)
-B0_RTL_DIR = $(BUILD_DIR)/b0
+A0_GDS = $(A0_DIR)/6_final.gds
+PYTHON_EXE ?= python3
+B0_RTL_DIR = build/b0
+B0_PATCHES = eco/erg_engine_b0.patch eco/houlton_erg_b0.patch
 B0_RTL_FILES = $(addprefix $(B0_RTL_DIR)/,$(RTL_FILES))
 export A0_DIR
 ifneq ($(filter b0-%,$(MAKECMDGOALS)),)
@@ -192,13 +197,14 @@ endif
 
 .PHONY: b0-rtl b0-eco b0-equiv b0-gds b0-base-layers
 b0-rtl: $(B0_RTL_DIR)/applied
-$(B0_RTL_DIR)/applied: eco/$(DESIGN_TOP)_b0.patch $(RTL_FILES)
+# Both levels' patches go onto one copy, which the bench of B0 reads too.
+$(B0_RTL_DIR)/applied: $(B0_PATCHES) $(RTL_FILES)
 	rm -rf $(B0_RTL_DIR) && mkdir -p $(B0_RTL_DIR)
 	cp -r rtl $(B0_RTL_DIR)/
-	patch -p1 -d $(B0_RTL_DIR) < $<
+	for patch in $(B0_PATCHES); do patch -p1 -d $(B0_RTL_DIR) < $$patch || exit 1; done
 	touch $@
 
-$(call stage_db,7_eco_b0): $(A0_DIR)/5_final.odb $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) flow/stages/7_eco_b0.tcl flow/spares.tcl
+$(call stage_db,7_eco_b0): $(A0_DIR)/5_final.odb $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) flow/stages/7_eco_b0.tcl flow/$(LEVEL)/eco_b0.tcl flow/spares.tcl
 b0-eco: $(call stage_db,7_eco_b0)
 	cat $(BUILD_DIR)/reports/7_eco_b0.summary.txt
 
@@ -215,13 +221,24 @@ $(BUILD_DIR)/7_eco_b0.gds: $(call stage_db,7_eco_b0) $(GDS_LIBRARIES) flow/stage
 	  > $(LOG_DIR)/7_eco_b0.gds.log 2>&1 || (tail -20 $(LOG_DIR)/7_eco_b0.gds.log; exit 1)
 	grep "^gds:" $(LOG_DIR)/7_eco_b0.gds.log
 
-b0-base-layers: $(call stage_db,7_eco_b0)
-	sed -f tests/cases/eco_damaged_base.sed $(BUILD_DIR)/7_eco_b0.def > $(BUILD_DIR)/7_eco_b0.damaged.def
+# Base layers of B0 against A0, by the DEF's cells and by the GDS below M1.
+# Both checks are seen to fail first on a damaged copy of B0.
+B0_DAMAGED_erg_engine = spare_status_cell05 NOR2x1 spare_status_cell06
+B0_DAMAGED_houlton_erg = spare_group0_cell02 NOR2x1 spare_group0_cell03
+b0-base-layers: $(call stage_db,7_eco_b0) $(BUILD_DIR)/7_eco_b0.gds
+	sed -f tests/cases/eco_damaged_base_$(LEVEL).sed $(BUILD_DIR)/7_eco_b0.def > $(BUILD_DIR)/7_eco_b0.damaged.def
 	! python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.damaged.def \
 	  > $(LOG_DIR)/check.base_layers.damaged.log
-	grep -q "^FAIL: cell spare_status_cell05 is NOR2x2_ASAP7_75t_R, not NOR2x1_ASAP7_75t_R" $(LOG_DIR)/check.base_layers.damaged.log
-	grep -q "^FAIL: cell spare_status_cell06 is at 1080 1080 N" $(LOG_DIR)/check.base_layers.damaged.log
+	set -- $(B0_DAMAGED_$(LEVEL)); \
+	grep -q "^FAIL: cell $$1 is $${2%x1}x2_ASAP7_75t_R, not $${2}_ASAP7_75t_R" $(LOG_DIR)/check.base_layers.damaged.log && \
+	grep -q "^FAIL: cell $$3 is at 1080 1080 " $(LOG_DIR)/check.base_layers.damaged.log
 	python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.def
+	$(PYTHON_EXE) tests/cases/gds_damaged_base.py $(BUILD_DIR)/7_eco_b0.gds $(BUILD_DIR)/7_eco_b0.damaged.gds $(DESIGN_TOP)
+	! $(PYTHON_EXE) flow/check_gds_base.py $(A0_GDS) $(BUILD_DIR)/7_eco_b0.damaged.gds --top $(DESIGN_TOP) \
+	  > $(LOG_DIR)/check.gds_base.damaged.log
+	grep -q "^FAIL: cell $(DESIGN_TOP) differs on layer 7/0" $(LOG_DIR)/check.gds_base.damaged.log
+	grep -q "^FAIL: cell $(DESIGN_TOP): .* is not in the changed layout" $(LOG_DIR)/check.gds_base.damaged.log
+	$(PYTHON_EXE) flow/check_gds_base.py $(A0_GDS) $(BUILD_DIR)/7_eco_b0.gds --top $(DESIGN_TOP)
 
 # threshold mix and, at the top, the channels between engines
 check-vt: $(call stage_db,$(CHECK_STAGE))
@@ -249,6 +266,14 @@ test-checks: $(call stage_db,$(CHECK_STAGE))
 	grep -q "^FAIL: .* unconstrained endpoints" $(call check_log,unmatched)
 	grep -h "^FAIL" $(call check_log,damaged) $(call check_log,unmatched)
 
+# the lockup latch check on a damaged top
+test-lockup-check: $(call stage_db,$(CHECK_STAGE))
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=tests/cases/scan_damaged_lockup.tcl \
+	  $(PNR_RUN) flow/check_targets.tcl > $(call check_log,lockup) 2>&1
+	grep -q "^FAIL: hand-over u_engine3/scan_out.2. has 0 lockup latches" $(call check_log,lockup)
+	grep -q "^FAIL: lockup latch .* is not clocked from u_engine5/ring_clk" $(call check_log,lockup)
+	grep -h "^FAIL" $(call check_log,lockup)
+
 # flat timing of the final layouts
 .PHONY: flat-timing signoff
 FLAT_DIR ?= build/flat
@@ -267,16 +292,44 @@ flat-timing:
 	done; \
 	exit $$status
 
-# sign-off of both levels and the checks on their final layouts
+# revision B0 of both levels from A0's routed databases
+B0_ENGINE_DIR = build/erg_engine_b0
+B0_TOP_DIR = build/houlton_erg_b0
+B0_TOP_MAKE = $(MAKE) LEVEL=houlton_erg BUILD_DIR=$(B0_TOP_DIR) A0_DIR=build/houlton_erg \
+              ENGINE_VIEWS=$(B0_ENGINE_DIR)/views ENGINE_GDS=$(B0_ENGINE_DIR)/7_eco_b0.gds
+.PHONY: b0-layouts
+b0-layouts:
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine b0-eco b0-gds b0-base-layers
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine VIEW_STAGE=7_eco_b0 views
+	$(B0_TOP_MAKE) b0-eco b0-gds b0-base-layers
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine b0-equiv
+	$(B0_TOP_MAKE) b0-equiv
+
+# The whole sign-off: both levels of A0 to GDS, B0 by ECO on them, the
+# sign-off command on each, and the project's own checks. Every step runs,
+# and the summary names those that failed.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG = build/signoff-summary.txt
+signoff_step = { echo "== $(1)"; start=$$(date +%s); if $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
+                 echo "$(1): $$verdict, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); }
 signoff:
-	signoff run signoff/erg_engine.toml
-	signoff run signoff/houlton_erg.toml
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine CHECK_STAGE=5_final check-spares check-targets check-vt
-	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift
-	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg SCAN_STAGE=5_final scan-shift
-	$(MAKE) xcheck
-	$(MAKE) flat-timing
+	mkdir -p build && : > $(SIGNOFF_LOG)
+	failed=0; \
+	$(call signoff_step,engine layout,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views); \
+	$(call signoff_step,top layout,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds); \
+	$(call signoff_step,B0 layouts,$(MAKE) b0-layouts); \
+	$(call signoff_step,power sources,python3 flow/update_power_sources.py --check build/houlton_erg/5_final.def signoff/houlton_erg.toml signoff/houlton_erg_b0.toml); \
+	$(call signoff_step,engine checks,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine CHECK_STAGE=5_final check-spares check-targets check-vt); \
+	$(call signoff_step,top checks,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check); \
+	$(call signoff_step,engine scan shift,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift); \
+	$(call signoff_step,top scan shift,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg SCAN_STAGE=5_final scan-shift); \
+	$(call signoff_step,four-state run,$(MAKE) xcheck); \
+	$(call signoff_step,flat timing,$(MAKE) flat-timing); \
+	$(call signoff_step,sign-off erg_engine,signoff run signoff/erg_engine.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off houlton_erg,signoff run signoff/houlton_erg.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off erg_engine B0,signoff run signoff/erg_engine_b0.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off houlton_erg B0,signoff run signoff/houlton_erg_b0.toml $(SIGNOFF_FLAGS)); \
+	cat $(SIGNOFF_LOG); exit $$failed
 
 # engine flow for CI
 ci-flow:

@@ -3,6 +3,7 @@ design = "designs/erg_engine_b0.json"
 
 [vars]
 build = "build/erg_engine_b0"
+start = "build/erg_engine"
 
 [files]
 synth = "$build/synth/erg_engine.v"
@@ -11,7 +12,7 @@ gds = "$build/7_eco_b0.gds"
 
 # metal-only respin of the routed A0 engine
 [frozen]
-start = "build/erg_engine/5_final.def"
+start = "$start/5_final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "B0 changes spare cells and their wiring on M1 and above only"
 
@@ -114,6 +115,11 @@ reason = "status bits read by the ring through two-flop synchronizers, one per b
 scheme = "synchroniser"
 from = ["u_status.clear_toggle"]
 reason = "a STATUS write toggles this flop; the core domain synchronizes it and turns each change into a one-cycle clear pulse"
+
+# multiplier pipelines
+[[retimed]]
+registers = ["u_bfly4.g_product*.u_cmul.*", "u_target_pass.u_ramp.*", "u_target_pass.u_kernel.*"]
+reason = "synthesis recodes the partial-product registers of every pipelined complex multiplier, so their names and encodings differ from the RTL; the placed netlist is proved equal to the RTL by the flow's equivalence check (make equiv)"
 
 [[crossing]]
 scheme = "synchroniser"
