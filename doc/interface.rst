@@ -121,17 +121,63 @@ echo sample out is exactly 8,430 cycles for every symbol (the specification's
 bound is 9,240). The echo of a symbol is its 1,024 computed samples with the
 last 128 repeated in front as the prefix.
 
-Revision B0 re-aligns on every trigger. A trigger whose cycle is not a symbol
-start of the current alignment sets a pending alignment, with t0' = that
-cycle. At the next slot boundary (the cycle in which a symbol would be dealt
-to engine 0 under the old alignment) the timer stops dealing and resumes at
-the first cycle t0' + 1152 j at or after that boundary, dealing that symbol to
-engine 0. Symbols already dealt keep their old timing, and the echo stream has
-a gap equal to the delay between the two alignments. A trigger that falls on
-a symbol start of the current alignment changes nothing. A later trigger while
-an alignment is pending replaces it. A trigger in the cycle of a slot boundary
-is a pending alignment for the following slot boundary unless it falls on the
-current alignment.
+Revision B0 re-aligns on every trigger. Any cycle with ``cap_trigger`` = 1
+while ``CTRL.enable`` is 1 sets a pending alignment t0' = that cycle, aligned
+or not, and a later trigger replaces it. The pending alignment takes effect at
+the next slot boundary, which is the cycle in which engine 0's next symbol
+starts under the current alignment (9,216 cycles after engine 0's last
+start). In that cycle B the timer stops dealing the old alignment and resumes
+at S, the first cycle t0' + 1152 j at or after B, dealing the symbol that
+starts at S to engine 0 and the following ones to engines 1 to 7 in turn.
+Nothing is dealt from B to S - 1. While no slot runs (after a core reset, or
+once engine 0's slot has ended with the timer unaligned) a trigger aligns the
+timer in its own cycle, as in revision A0.
+
+Symbols dealt before B keep the old alignment. Each of them is dealt the
+1,152 pin samples of its own window, even where the pins already carry
+symbols of the new alignment, and its echo leaves 8,430 cycles after its
+first prefix sample, as every echo does. The echo stream therefore has
+exactly one gap for a move, with no echo sample from cycle B + 8430 to
+S + 8430 - 1. Its length is
+
+    S - B = (t0' - B) mod 1152
+
+which is how far the new alignment lags the old one, 0 to 1,151 cycles. For
+example, a trigger that moves 500 cycles later leaves a gap of 500 cycles,
+and one that moves 500 cycles earlier leaves a gap of 652. A trigger one
+cycle before a slot boundary gives a gap of 1,151 cycles at that boundary,
+and one a cycle after it waits for the next boundary, 9,216 cycles later, and
+then leaves a gap of 1 cycle.
+
+A trigger on a symbol start of the current alignment is a pending alignment
+like any other, but one that keeps the current alignment. On its own it
+changes nothing, and it cancels a move that is still pending. A trigger in
+the boundary cycle itself is such a trigger: it takes effect in that cycle,
+the old alignment goes on and no gap is left. Several triggers before one
+boundary leave only the last one in effect. A trigger between B and S sets a
+pending alignment for the boundary at S.
+
+The pending alignment is dropped when ``CTRL.enable`` falls and by a core
+reset. A trigger while ``CTRL.enable`` is 0 is ignored, so a trigger during
+a ring reset has no effect once the core has seen ``enable`` fall (within 4
+ring cycles), and one in the cycles before that is dropped with the pending
+alignment. Triggers up to edge 1 after a core reset are ignored (see `Clocks
+and resets`_). After either reset the timer is unaligned and the first
+accepted trigger aligns it, waiting for the end of engine 0's slot where that
+slot still runs.
+
+=============================================  ==============================  ==================================
+Behaviour                                      Revision A0                     Revision B0
+=============================================  ==============================  ==================================
+Trigger while aligned                          Ignored                         Pending alignment, effective at
+                                                                               the next slot boundary
+Trigger on the current alignment with a        Ignored                         Cancels the move
+move pending
+Echo stream after a trigger moves              Old alignment kept, no gap      One gap of (t0' - B) mod 1152
+                                                                               cycles from B + 8430
+Engine ``STATUS`` bit 3                        Reserved, reads 0               ``clip``, sticky
+Write of an engine's ``STATUS``                Clears bits 1 and 2             Clears bits 1, 2 and 3
+=============================================  ==============================  ==================================
 
 Ring ports (top)
 ----------------
@@ -258,22 +304,36 @@ Address  Name      Access  Reset  Description
                                   slot. Bit 1 ``done`` (sticky): a drain has
                                   finished. Bit 2 ``overrun`` (sticky):
                                   ``in_start`` arrived while the sequencer was
-                                  busy. Bit 3 reserved, reads 0 (the clip
-                                  flag of revision B0). Any write clears every
-                                  sticky bit.
+                                  busy. Bit 3 ``clip`` (sticky, revision
+                                  B0): a drained echo sample saturated. It
+                                  reads 0 in revision A0. Any write clears
+                                  every sticky bit.
 0x01     SCRATCH   RW      0x00   No function.
 =======  ========  ======  =====  ==========================================
 
 Sticky bits live in the core domain and are read through per-bit two-flop
 synchronizers, so a read shows an event two to three ring cycles after it
-happened. A write to ``STATUS`` becomes one ``core_clk`` pulse in the engine's
-core domain, which clears every sticky bit, bit 3 included. If an event sets
-a sticky bit in the cycle of that pulse, the bit stays set.
+happened. A write to ``STATUS`` becomes one ``core_clk`` pulse in the
+engine's core domain, which clears every sticky bit, bit 3 included. The
+pulse acts at the third ``core_clk`` rising edge after the ring edge at which
+the write takes effect (two synchronizer flops and an edge detector). If an
+event sets a sticky bit at the same edge, the bit stays set. A core reset or
+a ring reset clears every sticky bit as well.
 
-Revision B0 adds the clip flag in bit 3 of each engine's ``STATUS``: set when
-a drained echo sample saturates in I or Q, cleared by the write pulse, with set
-winning over clear in one cycle. Only samples that the drain marks valid can
-set it.
+The clip flag (revision B0) is set by a drained echo sample whose rounding to
+16 bits saturates in I or in Q. A sample that is on the echo pins in cycle P
+sets the flag at the rising edge that ends cycle P - 4. Only the drain's
+clamp counts, and it acts only where the largest positive word (65,535)
+would round past 16 bits, so a sample clamped to +32,767 sets the flag and a
+sample at -32,768 never does, even where the inverse transform saturated it.
+Only samples that the drain marks valid can set the flag, so the drain's
+read data between drains, and after either reset, never sets it. A write
+whose clear pulse acts at the edge of a saturated sample leaves the flag set,
+and so does a saturated sample after the pulse. For example, when the last
+sample of a drain (sample 1,151) saturates, a clear that acts at the same
+edge leaves bits 1 and 3 set, one that acts one edge later leaves bit 1 set
+and clears bit 3 (``done`` is set one cycle after the last sample), and one
+that acts two edges later clears both.
 
 Table transfer
 --------------

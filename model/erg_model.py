@@ -412,3 +412,165 @@ def inband_error_dbc(measured, reference, band):
     error = np.fft.fft(measured - reference, axis=-1)[:, used]
     signal = np.fft.fft(reference, axis=-1)[:, used]
     return 10 * np.log10(np.sum(np.abs(error) ** 2) / np.sum(np.abs(signal) ** 2))
+
+
+# symbol timing at the pins
+
+NUM_ENGINES = 8
+SLOT_LEN = NUM_ENGINES * SYMBOL_LEN
+ECHO_LATENCY = 8430
+LATENCY_BOUND = 9240
+# Echo pins may still carry the old stream in the first cycles of a core reset.
+RESET_QUIET = 3
+# A drained sample sets the clip flag at the edge that ends this many cycles
+# before the sample's cycle on the echo pins.
+CLIP_LEAD = 4
+
+
+@dataclass(frozen=True)
+class Deal:
+    start: int                # cycle of prefix sample 0 on the capture pins
+    engine: int
+
+    @property
+    def first_echo(self):
+        return self.start + ECHO_LATENCY
+
+
+def changes_by_cycle(changes, initial):
+    """Value per cycle from sorted (cycle, value) pairs."""
+    def value(cycle):
+        current = initial
+        for at, new in changes:
+            if at > cycle:
+                break
+            current = new
+        return current
+    return value
+
+
+def symbol_timer(cycles, triggers, revision="B0", enable=(), core_resets=()):
+    """Deals of the symbol timer over pin cycles 0 to cycles - 1.
+
+    triggers: cycles with cap_trigger = 1. enable: sorted (cycle, value)
+    changes of CTRL.enable as the core sees it, 1 from cycle 0 before the
+    first. core_resets: (first, release) pairs, core_rst_n low from cycle
+    first and sampled high at the edge that ends cycle release.
+    """
+    trigger_set = set(triggers)
+    enabled = changes_by_cycle(enable, 1)
+    resets = sorted(core_resets)
+    deals = []
+    aligned = False
+    pending = None
+    boundary = None           # engine 0's next start, aligned or not; None when no slot runs
+    next_start = None
+    engine = 0
+    for cycle in range(cycles):
+        held = any(first <= cycle <= release for first, release in resets)
+        if held:
+            aligned, pending, boundary, next_start = False, None, None, None
+            continue
+        on = bool(enabled(cycle))
+        accept = on and cycle in trigger_set and (revision == "B0" or not aligned)
+
+        if boundary is None:
+            if accept:
+                aligned, boundary, next_start, engine = True, cycle, cycle, 0
+        elif accept:
+            pending = cycle
+
+        if boundary is not None and cycle == boundary:
+            if pending is not None and on:
+                resume = cycle + (pending - cycle) % SYMBOL_LEN
+                aligned, pending, boundary, next_start, engine = True, None, resume, resume, 0
+            elif not aligned:
+                boundary, next_start = None, None
+
+        if aligned and next_start == cycle:
+            deals.append(Deal(cycle, engine))
+            if engine == 0:
+                boundary = cycle + SLOT_LEN
+            engine = (engine + 1) % NUM_ENGINES
+            next_start = cycle + SYMBOL_LEN
+
+        if not on:
+            aligned, pending = False, None
+    return deals
+
+
+def window_data(samples, valid, start):
+    """The 1,024 data samples that an engine takes from a symbol starting at start."""
+    data = np.zeros(FFT_LEN, complex)
+    span = slice(start + PREFIX_LEN, min(start + SYMBOL_LEN, len(samples)))
+    taken = np.where(valid[span], samples[span], 0)
+    data[:taken.size] = taken
+    return data
+
+
+def echo_pins(samples, valid, deals, table, cycles, core_resets=(), wl=DEFAULT):
+    """Echo pins by pin cycle for captured samples and deals.
+
+    samples and valid cover at least every dealt symbol. Returns the arrays
+    checked, echo_valid, echo_i, echo_q and the I and Q clip flags of each
+    cycle's sample; cycles that a core reset leaves open are not checked.
+    The table is taken as static (every doppler_step 0).
+    """
+    checked = np.ones(cycles, bool)
+    out_valid = np.zeros(cycles, bool)
+    out_i = np.zeros(cycles, np.int64)
+    out_q = np.zeros(cycles, np.int64)
+    clip_i = np.zeros(cycles, bool)
+    clip_q = np.zeros(cycles, bool)
+    parameters = symbol_parameters(table, 0, wl)
+    cache = {}
+    for deal in deals:
+        data = window_data(samples, valid, deal.start)
+        key = data.tobytes()
+        if key not in cache:
+            cache[key] = echo_symbol(data, parameters, wl)
+        echo, flag_i, flag_q = cache[key]
+        first = deal.first_echo
+        last = first + SYMBOL_LEN
+        for reset_first, _ in core_resets:
+            if deal.start < reset_first:
+                last = min(last, reset_first)
+        count = max(0, min(last, cycles) - first)
+        span = slice(first, first + count)
+        out_valid[span] = True
+        out_i[span] = echo.real[:count].astype(np.int64)
+        out_q[span] = echo.imag[:count].astype(np.int64)
+        clip_i[span] = flag_i[:count]
+        clip_q[span] = flag_q[:count]
+    for reset_first, _ in core_resets:
+        checked[reset_first:reset_first + RESET_QUIET] = False
+    return checked, out_valid, out_i, out_q, clip_i, clip_q
+
+
+def echo_gaps(out_valid):
+    """(first cycle, length) of every run of echo_valid = 0 between two echo samples."""
+    edges = np.flatnonzero(np.diff(out_valid.astype(np.int8)))
+    gaps = []
+    for fall, rise in zip(edges[edges >= 0], edges[1:]):
+        if not out_valid[fall + 1] and out_valid[rise + 1]:
+            gaps.append((int(fall + 1), int(rise - fall)))
+    return gaps
+
+
+# clip flag of STATUS bit 3 (revision B0)
+
+def clip_events(deal, clip_i, clip_q):
+    """Core cycles whose closing edge sets the clip flag, for one drained symbol's flags."""
+    samples = np.flatnonzero(np.asarray(clip_i) | np.asarray(clip_q))
+    return [deal.first_echo + int(m) - CLIP_LEAD for m in samples]
+
+
+def clip_flag(cycles, events, clears=(), resets=()):
+    """Flag after the edge that ends each cycle; an event wins over a clear or reset in its cycle."""
+    events, clears, resets = set(events), set(clears), set(resets)
+    flag = np.zeros(cycles, bool)
+    state = False
+    for cycle in range(cycles):
+        state = cycle in events or (state and cycle not in clears and cycle not in resets)
+        flag[cycle] = state
+    return flag

@@ -56,6 +56,14 @@ CLIP = [
     OFF, OFF, OFF,
 ]
 
+# Two targets at no delay add to a gain of 1.5, so a large sample at the end
+# of a symbol's data saturates the drain at samples 127 and 1151 alone.
+TWIN = [
+    model.Target(0.0, 0.0, (0j, 0.75 + 0j, 0j)),
+    model.Target(0.0, 0.0, (0j, 0.75 + 0j, 0j)),
+    OFF, OFF,
+]
+
 
 # file writers
 
@@ -186,7 +194,186 @@ def case_gap(folder):
     print(f"{'':9s} invalid cycles {' '.join(str(int(cycle)) for cycle in np.flatnonzero(~valid))}")
 
 
-CASES = {"workload": case_workload, "update": case_update, "clip": case_clip, "gap": case_gap}
+# revision B0: re-alignment and the clip flag
+
+B0_CHECK_SYMBOLS = 2
+MOVE = 500
+
+
+def transmit(rng, length, starts, rms_dbfs):
+    """Pin stream of symbols sent from each start, each cut short by the next."""
+    samples = np.zeros(length, complex)
+    bounds = list(starts) + [length]
+    data = model.ofdm_symbols(rng, len(starts), rms_dbfs, BAND)
+    for number, start in enumerate(starts):
+        end = min(bounds[number + 1], start + model.SYMBOL_LEN, length)
+        samples[start:end] = model.with_prefix(data[number])[:end - start]
+    return samples
+
+
+def pin_timeline(pattern, valid, triggers, segments, lone, length):
+    """Pin samples, valid bits and triggers of a run that plays pattern segments."""
+    samples = np.zeros(length, complex)
+    taken = np.zeros(length, bool)
+    trigger_cycles = list(lone)
+    for start, first, symbols in segments:
+        lines = slice(first * model.SYMBOL_LEN, (first + symbols) * model.SYMBOL_LEN)
+        span = slice(start, start + symbols * model.SYMBOL_LEN)
+        samples[span] = pattern[lines]
+        taken[span] = valid[lines]
+        marks = np.flatnonzero(triggers[lines]) + start
+        trigger_cycles += [start] + [int(cycle) for cycle in marks]
+    return samples, taken, sorted(set(trigger_cycles))
+
+
+def echo_pin_lines(checked, out_valid, out_i, out_q):
+    words = ((~checked).astype(np.int64) << 33) | (out_valid.astype(np.int64) << 32) \
+        | (word16(out_i) << 16) | word16(out_q)
+    return [f"{word:09X}" for word in words]
+
+
+def timeline_lines(entries):
+    return [" ".join([name] + [str(int(value)) for value in values] + ["0"] * (3 - len(values)))
+            for name, *values in entries]
+
+
+def write_timer_case(folder, name, pattern, valid, triggers, entries, length, table):
+    """Write a B0 timer case and return its deals and echo gaps from the model."""
+    segments = [tuple(values) for kind, *values in entries if kind == "stream"]
+    lone = [values[0] for kind, *values in entries if kind == "trigger"]
+    core_resets = [(values[0], values[0] + 8) for kind, *values in entries if kind == "core_reset"]
+    enable = []
+    for kind, *values in entries:
+        if kind == "ring_reset":
+            # The core sees enable fall within 4 ring cycles and rise once
+            # CTRL is written again. No deal or boundary falls near either.
+            enable += [(values[0] + 100, 0), (values[0] + 600, 1)]
+    samples, taken, trigger_cycles = pin_timeline(pattern, valid, triggers, segments, lone, length)
+    deals = model.symbol_timer(length, trigger_cycles, "B0", enable, core_resets)
+    registers = [model.target_registers(target) for target in table]
+    checked, out_valid, out_i, out_q, clip_i, clip_q = model.echo_pins(
+        samples, taken, deals, registers, length, core_resets)
+    gaps = model.echo_gaps(np.where(checked, out_valid, True))
+    write(folder / "cap.hex", cap_lines(pattern, valid, triggers))
+    write(folder / "ring.txt", ring_lines(registers))
+    write(folder / "echo_pins.hex", echo_pin_lines(checked, out_valid, out_i, out_q))
+    write(folder / "timeline.txt", timeline_lines(entries + [("gap", at, size) for at, size in gaps]
+                                                  + [("end", length)]))
+    print(f"{name:9s} {len(deals)} deals, {int(out_valid.sum())} echo samples, "
+          f"gaps {' '.join(f'{size}@{at}' for at, size in gaps)}, clipped {int((clip_i | clip_q).sum())}")
+    return deals, gaps
+
+
+def case_b0_move(folder):
+    rng = np.random.default_rng(1005)
+    lines = SYMBOLS * model.SYMBOL_LEN
+    slot = model.SLOT_LEN
+
+    # steady traffic on t0, then the trigger 500 cycles later in the last
+    # symbol before the first slot boundary
+    moved = 7 * model.SYMBOL_LEN + MOVE
+    first_resume = slot + MOVE
+
+    # two moves inside the next slot, 300 and then 900 off that alignment
+    second = first_resume + 6 * model.SYMBOL_LEN + 300
+    third = first_resume + 6 * model.SYMBOL_LEN + 900
+    starts = list(range(0, moved, model.SYMBOL_LEN)) + list(range(moved, second, model.SYMBOL_LEN)) \
+        + [second] + list(range(third, lines, model.SYMBOL_LEN))
+    pattern = transmit(rng, lines, starts, -15.0)
+    valid = np.ones(lines, bool)
+    triggers = np.zeros(lines, bool)
+    triggers[starts] = True
+
+    # After the pattern the pins are idle. A pending trigger and then one on
+    # the boundary cycle, one a cycle before a boundary and one a cycle after.
+    second_resume = third + 2 * model.SYMBOL_LEN
+    boundary = second_resume + slot
+    before = boundary + slot - 1
+    after = before + model.SYMBOL_LEN + slot + 1
+    length = after + slot + model.ECHO_LATENCY + B0_CHECK_SYMBOLS * model.SYMBOL_LEN
+    entries = [("stream", 0, 0, SYMBOLS), ("trigger", boundary - 2048), ("trigger", boundary),
+               ("trigger", before), ("trigger", after),
+               ("moved", moved, slot), ("moved", third, first_resume + slot),
+               ("moved", before, boundary + slot), ("moved", after, before + model.SYMBOL_LEN + 2 * slot)]
+    write_timer_case(folder, "b0_move", pattern, valid, triggers, entries, length, T1S)
+
+
+def case_b0_resets(folder):
+    rng = np.random.default_rng(1006)
+    lines = SYMBOLS * model.SYMBOL_LEN
+    starts = list(range(0, lines, model.SYMBOL_LEN))
+    pattern = transmit(rng, lines, starts, -15.0)
+    valid = np.ones(lines, bool)
+    triggers = np.zeros(lines, bool)
+    triggers[starts] = True
+
+    # Core reset: a pending trigger before it, triggers in it and at edge 1.
+    core_reset = 9 * model.SYMBOL_LEN + 700
+    for line in (core_reset - 400, core_reset + 2, core_reset + 5, core_reset + 8):
+        triggers[line] = True
+    restart = core_reset + 1500
+
+    # Ring reset in the fourth symbol of the next alignment: a pending trigger
+    # before it and two while ring_rst_n is low. Nothing is sent until engine
+    # 0's slot has ended, then a third alignment starts.
+    ring_reset = restart + 3 * model.SYMBOL_LEN + 400
+    second_first = 10
+    for offset in (-200, 10, 60):
+        triggers[second_first * model.SYMBOL_LEN + ring_reset - restart + offset] = True
+    third = restart + model.SLOT_LEN + 300
+    length = third + model.ECHO_LATENCY + 3 * model.SYMBOL_LEN + B0_CHECK_SYMBOLS * model.SYMBOL_LEN
+    entries = [("stream", 0, 0, 10), ("core_reset", core_reset), ("stream", restart, second_first, 4),
+               ("ring_reset", ring_reset), ("stream", third, 14, 3)]
+    write_timer_case(folder, "b0_resets", pattern, valid, triggers, entries, length, T1S)
+
+
+def clip_symbol(background, amplitude, part):
+    """A symbol whose last data sample is set to a large value in I or Q."""
+    symbol = background.copy()
+    if part == "i":
+        symbol[-1] = complex(amplitude, symbol[-1].imag)
+    else:
+        symbol[-1] = complex(symbol[-1].real, amplitude)
+    return symbol
+
+
+def case_b0_clip(folder):
+    rng = np.random.default_rng(1007)
+    background = model.ofdm_symbols(rng, SYMBOLS, -30.0, BAND)
+
+    # symbols 0 to 7 and 16 to 19 saturate at the last sample (and so at
+    # sample 127), 8 to 15 come close or sit at the negative rail
+    plan = [(25000 + 1000 * n, "iq"[n % 2]) for n in range(8)] \
+        + [(21000, "i"), (21000, "q"), (-30000, "i"), (-30000, "q"), (21500, "i"), (21500, "q"),
+           (-32768, "i"), (-32768, "q")] \
+        + [(30000, "iq"[n % 2]) for n in range(4)]
+    data = np.stack([clip_symbol(background[n], amplitude, part) for n, (amplitude, part) in enumerate(plan)])
+    stream = model.with_prefix(data).reshape(-1)
+    valid = np.ones(stream.size, bool)
+    trigger = np.zeros(stream.size, bool)
+    trigger[::model.SYMBOL_LEN] = True
+    registers, echo, clipped, error = run_table(data, TWIN)
+    _, clip_i, clip_q = model.echo_stream(data, registers)
+    write(folder / "cap.hex", cap_lines(stream, valid, trigger))
+    write(folder / "ring.txt", ring_lines(registers))
+    write(folder / "echo.hex", echo_lines(echo))
+
+    # per symbol: bit 0 the last sample saturates in I, bit 1 in Q, bit 2 a
+    # data sample before it saturates, bit 3 a prefix sample does
+    flags = []
+    for n in range(SYMBOLS):
+        span = slice(n * model.SYMBOL_LEN, (n + 1) * model.SYMBOL_LEN)
+        i_part, q_part = clip_i[span], clip_q[span]
+        either = i_part | q_part
+        flags.append(int(i_part[-1]) | int(q_part[-1]) << 1 | int(either[model.PREFIX_LEN:-1].any()) << 2
+                     | int(either[:model.PREFIX_LEN].any()) << 3)
+    write(folder / "clip_flags.hex", [f"{flag:X}" for flag in flags])
+    report("b0_clip", "twin", echo, clipped, error)
+    print(f"{'':9s} flags per symbol {' '.join(f'{flag:X}' for flag in flags)}")
+
+
+CASES = {"workload": case_workload, "update": case_update, "clip": case_clip, "gap": case_gap,
+         "b0_move": case_b0_move, "b0_resets": case_b0_resets, "b0_clip": case_b0_clip}
 
 
 def main():

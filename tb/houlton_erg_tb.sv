@@ -1110,7 +1110,11 @@ module houlton_erg_tb;
     // drain and after the clear that follows.
     for (int e = 0; e < symbols; e++) begin
       wait_cycle(t0 + e * SYMBOL_LEN + 9700);
+`ifdef REVISION_B0
+      expect_later(e + 1, ENGINE_STATUS, 8'h0F, 8'h0A, $sformatf("engine %0d STATUS after a saturating drain", e));
+`else
       expect_later(e + 1, ENGINE_STATUS, 8'h0F, 8'h02, $sformatf("engine %0d STATUS after a saturating drain", e));
+`endif
       ring_write(e + 1, ENGINE_STATUS, 8'h08);
       expect_later(e + 1, ENGINE_STATUS, 8'h0F, 8'h00, $sformatf("engine %0d STATUS after a clear", e));
     end
@@ -1728,6 +1732,14 @@ module houlton_erg_tb;
     end
   endtask
 
+  // runs for single faults
+`include "houlton_erg_fault_runs.svh"
+
+  // runs of revision B0
+`ifdef REVISION_B0
+`include "houlton_erg_b0_runs.svh"
+`endif
+
   //--------------------------------------------------------------------
   // run
   //--------------------------------------------------------------------
@@ -1755,7 +1767,18 @@ module houlton_erg_tb;
           fail($sformatf("no sweep of reset %s", sweep_reset));
         end
       end
-      default: fail($sformatf("no test %s", test_name));
+      default: begin
+        bit known;
+        run_fault_test(test_name, known);
+`ifdef REVISION_B0
+        if (!known) begin
+          run_b0_test(test_name, known);
+        end
+`endif
+        if (!known) begin
+          fail($sformatf("no test %s", test_name));
+        end
+      end
     endcase
     ring_settle();
     finish_run();
