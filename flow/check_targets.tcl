@@ -361,6 +361,16 @@ if {[info exists lockup_handovers]} {
       set latch [lindex $latches 0]
       set latch_clock [[$latch findITerm CLK] getNet]
       set macro_clock [[$inst findITerm $clock_pin] getNet]
+      # A leaf that could not meet the sink slew drives its latches through
+      # one buffer of their own, which counts as that leaf.
+      if {$latch_clock ne "NULL" && $latch_clock ne $macro_clock} {
+        foreach iterm [$latch_clock getITerms] {
+          set driver [$iterm getInst]
+          if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            set latch_clock [[$driver findITerm A] getNet]
+          }
+        }
+      }
       if {$latch_clock eq "NULL" || $latch_clock ne $macro_clock} {
         fail "lockup latch [$latch getName] is not clocked from [$inst getName]/$clock_pin"
         continue

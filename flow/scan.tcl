@@ -333,3 +333,56 @@ proc lockup_source {latch handovers} {
   }
   return {}
 }
+
+# Lockup latches back beside their hand-overs
+# The placer pulls a latch toward the next engine's scan input, which can
+# lie a row of engines away from the launching clock pin's leaf. Each latch
+# goes back below its macro's scan output, for the legalizer to settle.
+proc place_lockup_latches {handovers} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_lockup $inst]} continue
+    set source [lockup_source $inst $handovers]
+    if {![llength $source]} {
+      error "lockup latch [$inst getName] has no macro ahead of it"
+    }
+    set macro [lindex $source 0]
+    set out_pin [lockup_out_pin $inst]
+    set pin_box [[$macro findITerm $out_pin] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[[$macro getBBox] yMin] - 3 * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "scan: $moved lockup latches beside their hand-overs"
+}
+
+# the macro output that drives a lockup latch, through repeaters
+proc lockup_out_pin {latch} {
+  set net [[$latch findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [[$driver getMTerm] getName]
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}

@@ -31,6 +31,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+if {[info exists lockup_handovers]} {
+  place_lockup_latches $lockup_handovers
+  detailed_placement
+}
 check_placement
 
 estimate_parasitics -placement

@@ -102,12 +102,14 @@ foreach entry $lockups {
   lassign $entry latch macro clock_pin
   set net [[$macro findITerm $clock_pin] getNet]
   [$latch findITerm CLK] connect $net
+  dict incr hung [$net getName]
   puts "lockup latch [$latch getName] on [$net getName], the leaf of [$macro getName]/$clock_pin"
 }
 
 # leaf drivers up to the sink slew
-# Spare groups stand apart from the logic, so a leaf that takes them gets
-# more wire and load than the tree builder sized it for.
+# Spare groups and lockup latches stand apart from the leaf's other sinks,
+# so a leaf that takes them gets more wire and load than the tree builder
+# sized it for.
 estimate_parasitics -placement
 set upsized 0
 set split_leaves 0
@@ -129,18 +131,19 @@ foreach name [dict keys $hung] {
     replace_cell [$driver getName] [lindex $clock_buffers [expr {$size + 1}]]
     incr upsized
   }
-  puts [format "leaf %s: %d sinks, %d spares, %s, slew %.1f ps" $name [llength $sinks] [dict get $hung $name] \
+  puts [format "leaf %s: %d sinks, %d spares or latches, %s, slew %.1f ps" $name [llength $sinks] [dict get $hung $name] \
     [[$driver getMaster] getName] $slew]
 
-  # A leaf that still misses the slew drives its spare flops through one
-  # buffer of their own, placed among them, so they stay on this leaf.
+  # A leaf that still misses the slew drives its spare flops and lockup
+  # latches through one buffer of their own, placed among them, so they stay
+  # on this leaf.
   if {$slew > $clock_sink_slew} {
     set spare_pins {}
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [spare_group_of [$inst getName]] eq ""} continue
+      if {![$iterm isInputSignal] || ([spare_group_of [$inst getName]] eq "" && ![is_lockup $inst])} continue
       lappend spare_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       lassign [$inst getLocation] x y
       set sum_x [expr {$sum_x + [microns $x]}]
@@ -152,11 +155,11 @@ foreach name [dict keys $hung] {
       insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $spare_pins -location $location \
         -buffer_name ${name}_spares -net_name ${name}_spares
       incr split_leaves
-      puts [format "leaf %s: %d spare flops behind a buffer of their own" $name $count]
+      puts [format "leaf %s: %d spare flops or lockup latches behind a buffer of their own" $name $count]
     }
   }
 }
-puts "leaf drivers upsized: $upsized, leaves split for spares: $split_leaves"
+puts "leaf drivers upsized: $upsized, leaves split for spares and latches: $split_leaves"
 detailed_placement
 
 # The port delays count from the mean arrival of the tree, so the
