@@ -123,32 +123,61 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) $(VIEW_DIR)/stag
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
 
 # hand-off views
-HANDOFF_DIR = build/handoff/$(LEVEL)
+# One folder a level and revision: GDS, netlist, SPEF, the abstract (LEF and
+# Liberty at the slow, typical and fast corners) and the SDC of each mode.
+# B0's come from the ECO stage on A0's databases.
+HANDOFF_REVISION ?= a0
+HANDOFF_DIR = build/handoff/$(HANDOFF_REVISION)/$(LEVEL)
+HANDOFF_STAGE = $(if $(filter b0,$(HANDOFF_REVISION)),7_eco_b0,5_final)
+HANDOFF_GDS = $(if $(filter b0,$(HANDOFF_REVISION)),$(BUILD_DIR)/7_eco_b0.gds,$(GDS_FILE))
 HANDOFF_LIBS = $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
 $(BUILD_DIR)/5_final.v $(BUILD_DIR)/5_final.spef: $(call stage_db,5_final)
-handoff: $(GDS_FILE) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DIR)/5_final.v $(BUILD_DIR)/5_final.spef
+handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DIR)/$(HANDOFF_STAGE).v $(BUILD_DIR)/$(HANDOFF_STAGE).spef
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(GDS_FILE) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/
-	cp $(BUILD_DIR)/5_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
-	cp $(BUILD_DIR)/5_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp $(BUILD_DIR)/$(HANDOFF_STAGE).v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(BUILD_DIR)/$(HANDOFF_STAGE).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN_TOP).func.sdc
 	cp $(SDC_SCAN) $(HANDOFF_DIR)/$(DESIGN_TOP).scan.sdc
+	{ echo "$(DESIGN_TOP), revision $(HANDOFF_REVISION), from layout stage $(HANDOFF_STAGE)"; \
+	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "ECO scripts: flow/stages/7_eco_b0.tcl, flow/$(LEVEL)/eco_b0.tcl"; \
+	  echo "patches: $(B0_PATCHES)"; \
+	  echo "pin order: flow/pin_order.txt (top), flow/erg_engine/settings.tcl pin_groups (engine)"; \
+	  echo "integration: doc/integration.rst"; } > $(HANDOFF_DIR)/NOTES.txt
 	ls $(HANDOFF_DIR)
+
+# every level and revision
+.PHONY: handoff-all
+handoff-all:
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine handoff
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg VIEW_STAGE=5_final views handoff
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
+	$(B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
 
 # layout picture
 PICTURE_STAGE ?= 2_place
 # about 800 pixels across the die
 ifeq ($(LEVEL),houlton_erg)
-PICTURE_RESOLUTION ?= 0.67
+PICTURE_RESOLUTION ?= 0.75
+export PICTURE_LAYERS ?= M2 M3 M4 M5 M6 M7
 else
-PICTURE_RESOLUTION ?= 0.15
+PICTURE_RESOLUTION ?= 0.17
 endif
 picture: $(call stage_db,$(PICTURE_STAGE))
 	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(BUILD_DIR)/$(PICTURE_STAGE).png \
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/picture.tcl > $(LOG_DIR)/picture.$(PICTURE_STAGE).log 2>&1
 	ls $(BUILD_DIR)/$(PICTURE_STAGE).png
+
+# the documents' pictures, from the final layouts
+.PHONY: doc-pictures
+doc-pictures:
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine PICTURE_STAGE=5_final picture
+	cp build/erg_engine/5_final.png doc/engine_layout.png
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg PICTURE_STAGE=5_final picture
+	cp build/houlton_erg/5_final.png doc/top_layout.png
 
 # equivalence with the RTL
 EQUIV_STAGE ?= 2_place

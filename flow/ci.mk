@@ -17,10 +17,11 @@ ci-function: ci-model
 ci-model:
 	python3 model/test_model.py
 
-# engine through placement, then the early constraint runs of both levels
+# engine through placement, the top through placement with its chain and
+# lockup checks, then the early constraint runs of both levels
 ci-layout: ci-flow
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine VIEW_STAGE=2_place views
-	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg synth
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=2_place place check-targets test-lockup-check
 	$(MAKE) ci-early
 
 ci-early:

@@ -8,6 +8,10 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/*" visible false
+# A top's cells are too small to show at its scale, so its wires are drawn.
+foreach layer [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {}}] {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 

@@ -127,6 +127,7 @@ foreach {inst rtl_name} $::proof_names {
 # timing of the changed paths
 set_extraction_rules_file $::env(RCX_RULES)
 extract_parasitics -for_timing
+write_spef [build_path 7_eco_b0.spef]
 set report [open [build_path reports/7_eco_b0.paths.rpt] w]
 close $report
 foreach net $::eco_reports {
