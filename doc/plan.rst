@@ -27,7 +27,7 @@ Levels
    * - engine
      - ``erg_engine``
      - ``u_engine0`` to ``u_engine7``
-     - 23,000 cells, 8 SRAMs
+     - 32,000 cells, 8 SRAMs
    * - top
      - ``houlton_erg``
      -
@@ -35,7 +35,12 @@ Levels
 
 The engine is hardened once and placed eight times. Its size is set by
 ``LEAK_TAPS``, the number of leakage taps (3 to 5), which is fixed in
-``rtl/erg_pkg.sv``.
+``rtl/erg_pkg.sv`` at 3, the bottom of its range. The first estimate was
+23,000 cells. Synthesis gives 32,111, because the transform's four complex
+multipliers and the passes' three (ramp, kernel and Doppler products) are
+separate pipelines that are busy in different phases but are not shared;
+sharing them would need operand multiplexers on every stage and a schedule
+change, which the freeze does not allow.
 
 Clocks: ``core_clk`` at 0.943 ns and ``ring_clk`` at 20 ns, asynchronous to
 each other. Modes: ``func`` and ``scan`` (shift, ``scan_en`` = 1, both clocks
@@ -246,13 +251,29 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine's width is set by its eight banks and its height by the 52%
-utilization target. The banks stand along the north edge as four facing
-pairs, a set-A bank mirrored and a set-B bank upright, so that the pins of
-each pair face each other across a channel of 10.9 um. The pairs abut back
-to back. The width is four pairs, 115.07 um of core, and the height follows
-from the synthesized cell area plus the bank area over 52%, 128.52 um of
-core in the first pass (die 117.23 x 130.68 um). The read and write
+The engine's width is set by the top's aspect and its height by the 52%
+utilization target. Eight engines in two rows of four give the top a die of
+W = 4w + 5g + 2M by H = b + 2h + g + 2M, with the engine's die w by h, the
+12 um channel g, the top's 2.16 um margin M and its 20 um logic band b. For
+W = 2H the engine must be wider than it is tall by (2(b + g + 2M) - 5g - 2M)/4,
+about 2 um. With the engine's core c wide, its 1.08 um margin m and the core
+area A = 16,822 um2 (the synthesized cells, grown by 1.22 for scan, spares,
+the tree and repair, plus the banks, over 52%), w = c + 2m and
+h = A/c + 2m, so
+
+    4c^2 + (K1 - K2) c - 2 * 2 * A = 0,
+    K1 = 8m + 5g + 2M = 72.96 um,  K2 = 2 (b + 4m + g + 2M) = 81.28 um
+
+which gives a core of 130.79 x 128.79 um and a die of 132.95 x 130.95 um
+(17,410 um2). The floorplan script solves the same equation from the top's
+settings.
+
+The banks stand along the north edge as four facing pairs, a set-A bank
+mirrored and a set-B bank upright, so that the pins of each pair face each
+other across a channel. The pairs abut back to back and share the width
+evenly, so the extra width over four abutted pairs goes to the channels,
+which grow from 10.9 to 14.8 um, where the four reads, four writes and 352
+bank pins of the pair meet, and to the longer pin edge. The read and write
 registers of each bank sit in its channel, under a density cap of 50% so that
 the bank pins keep room for their wires. The butterfly, the multipliers and
 the pass logic fill the middle, and the load, drain, parameter and ring
@@ -275,7 +296,9 @@ holds the top's logic between the lower row and the converter pins. The
 capture and echo pins sit on the south edge in the converter block's order,
 which ``flow/pin_order.txt`` records and the floorplan script reads; the
 ring, clock, reset and scan pins sit on the west edge. With the engine of the
-first pass, the top's core is 529.2 x 293.5 um, close to 2:1.
+engines of 132.95 x 130.95 um, the top's die is 596.2 x 298.4 um, 2.00:1.
+The column step is rounded down to the 0.432 um grid that keeps the engines'
+tracks on the top's, so the channels are 11.77 um.
 
 The upper row's buses drop to the band on M7 over the lower row, which is
 free above M6.
@@ -295,7 +318,18 @@ are stitched by placement. An engine has four ``core_clk`` chains and one
 ``ring_clk`` chain on ``scan_in[4:0]`` and ``scan_out[4:0]``; at the top,
 chain k runs through chain k of engines 0 to 7 in order and then through the
 top's own flip-flops of that clock to ``scan_out[k]``. No chain mixes the two
-clocks.
+clocks. Where a chain leaves one engine's tree for the next engine or for the
+top's own flip-flops, it passes a lockup latch (DLLx1, open while the clock is
+low) clocked from the leaf of the launching engine's clock pin, so the
+receiving tree may be late by up to half a shift period. The 35 latches
+between engines are in the RTL (``erg_lockup``), and the scan stage adds the
+five after engine 7.
+
+Spare cells are at least 2% of each level's cell area, with every row within
+25 um of a group. A group near functional flip-flops holds gates and scan
+flip-flops, and its flip-flops hang on the nearest functional leaf of their
+clock once the tree is built. At the top, groups more than 15 um from every
+top flip-flop stand in the channels between engines and hold gates only.
 
 Power
 -----
@@ -329,16 +363,19 @@ Latency                                8,430 cycles against 9,240
 RTL freeze
 ----------
 
-The RTL is frozen. Revision A0's outlines, from the routed pass that the
-freeze rests on:
+The RTL is frozen. Revision A0's outlines, from the routed layouts that A0
+was signed off on (the engine's width set by the top's aspect):
 
 ==============  ==================  ============  ===========
 Level           Die (um)            Area (um2)    Utilization
 ==============  ==================  ============  ===========
-``erg_engine``  117.23 x 148.50     17,409        52.0%
-``houlton_erg`` 533.52 x 333.45     177,900       81.5%
+``erg_engine``  132.95 x 130.95     17,410        52.1%
+``houlton_erg`` 596.16 x 298.44     177,920       81.4%
 ==============  ==================  ============  ===========
 
 From here on, an RTL change needs a reason from a report, a review or a
-failing test. Revision B0 is a patch in ``eco/`` applied to a copy of the
+failing test. Two were made after the freeze, neither of which changes what
+the ports show in functional mode: the lockup latches between the engines'
+chains, and the timer's trigger acceptance as a kept module of its own, so
+that B0's re-arm is a change of metal alone. Revision B0 is a patch in ``eco/`` applied to a copy of the
 frozen RTL, never an edit of ``rtl/``.

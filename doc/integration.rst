@@ -1,0 +1,160 @@
+Integrating HOULTON-ERG
+=======================
+
+HOULTON-ERG is delivered as one hard block, ``houlton_erg``, which holds
+eight placed copies of the hard engine ``erg_engine``. The chip sees only the
+top. This note covers what the chip team needs to place, connect, time,
+power and test it, and how revision B0 is rebuilt from A0. What the ports and
+registers do is specified in ``doc/interface.rst``; the design itself is
+described in ``doc/plan.rst``.
+
+Views
+-----
+
+``make handoff-all`` builds one folder a level and revision under
+``build/handoff/REVISION/LEVEL``. Nothing built is committed.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``LEVEL.gds``               Layout, cells and engines merged. The SRAM has no
+                            layout in the kit and stays an empty cell of its
+                            LEF outline.
+``LEVEL.lef``               Abstract: outline, pins, obstructions up to the
+                            level's top routing layer
+``LEVEL_SS.lib``            Timing model at 0.63 V, 100 C (slow)
+``LEVEL_TT.lib``            Timing model at 0.70 V, 25 C (typical)
+``LEVEL_FF.lib``            Timing model at 0.77 V, 0 C (fast)
+``LEVEL.v``                 Routed netlist
+``LEVEL.spef``              Parasitics of the routed layout
+``LEVEL.func.sdc``          Constraints of the functional mode
+``LEVEL.scan.sdc``          Constraints of scan shift
+``NOTES.txt``               Revision, layout stage, commit, and the ECO
+                            scripts, patches and pin-order file behind it
+==========================  ==================================================
+
+Each Liberty view is written in a session of its own corner, from
+constraints without driving cells, so the fast view carries the fast
+clock-to-output delays.
+
+Outline and pins
+----------------
+
+=================  ===================  =====================================
+Level              Die (um)             Pins
+=================  ===================  =====================================
+``houlton_erg``    596.16 x 298.44      South edge on M3: capture and echo
+                                        ports. West edge on M4: ring, clocks,
+                                        resets, scan.
+``erg_engine``     132.95 x 130.95      South edge on M3, all signals
+=================  ===================  =====================================
+
+The south pins of the top sit mid-edge at a 0.72 um pitch, west to east in
+the converter block's order, which ``flow/pin_order.txt`` lists and the
+floorplan reads. The converter block abuts the south edge, and the port
+budgets assume it: 330 ps outside the block for ``cap_*`` and ``echo_*``,
+counted from the mean arrival of ``core_clk`` at the block's registers. The
+west pins run from the south up in the order ring input, ring output,
+``ring_clk``, ``ring_rst_n``, ``core_clk``, ``core_rst_n``, ``scan_en``,
+``scan_in[4:0]``, ``scan_out[4:0]``. Signals route on M2 to M7 inside the
+top; M8 and M9 carry the power mesh, and the supply pins are on M9.
+
+Clocks and resets
+-----------------
+
+==============  ===========  ================================================
+Clock           Period       Notes
+==============  ===========  ================================================
+``core_clk``    0.943 ns     Datapath, 1.06 GHz. Each engine's tree starts at
+                             its ``core_clk`` pin; the top balances the
+                             engines' pins with its own registers.
+``ring_clk``    20 ns        Control ring, asynchronous to ``core_clk``
+both, shift     10 ns        Scan shift with ``scan_en`` = 1
+==============  ===========  ================================================
+
+Both resets are asynchronous, active low, and synchronized inside every
+level that uses them. ``core_rst_n`` must stay low for at least 8
+``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with
+the clock running. Each may be asserted alone (see the interface's section
+on clocks and resets). The SDC bounds the reset wires to one core period and
+checks no hold on them.
+
+Control ring
+------------
+
+The ring enters at ``ring_rx_data[7:0]`` and ``ring_rx_frame`` and leaves at
+``ring_tx_data[7:0]`` and ``ring_tx_frame``, all on ``ring_clk``. Inside, it
+passes the top's node and then engines 0 to 7. The chip's ring budget is 10
+ns on each side of the block (half the ring period); the outputs are
+registered.
+
+Scan
+----
+
+There are five chains, full scan, each flip-flop an SDFH whose output is
+inverted, so a chain's data arrives inverted at every second stage; the
+test patterns account for it.
+
+=======  ===========  ==========  ==============================================
+Chain    Clock        Flip-flops  Path
+=======  ===========  ==========  ==============================================
+0        ``core_clk`` 11,022      ``scan_in[0]``, chain 0 of engines 0 to 7,
+                                  the top's own flip-flops, ``scan_out[0]``
+1        ``core_clk`` 11,031      likewise for chain 1
+2        ``core_clk`` 11,023      likewise for chain 2
+3        ``core_clk`` 11,031      likewise for chain 3
+4        ``ring_clk`` 1,641       likewise on the ring clock
+=======  ===========  ==========  ==============================================
+
+Every hand-over from one engine's tree to the next engine, and from engine 7
+to the top's own flip-flops, passes a lockup latch (``DLLx1``, open while
+its clock is low), clocked from the leaf that drives the launching engine's
+clock pin. The latches add no shift cycle: the counts above are the clocks
+needed to shift a bit from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes
+the two clocks, and no chain ends on a synchronizer's first stage. Shift at
+up to 100 MHz with ``scan_en`` = 1; ``scan_en`` has a buffer tree and is
+timed to both clocks. ``make LEVEL=houlton_erg SCAN_STAGE=5_final scan-shift``
+shifts a pattern through every chain of the routed netlist.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal. The
+top's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps
+at 10.8 um onto the engines' M6 pins, and an M8 and M9 mesh at 21.6 um. The
+supply pins are the M9 straps. The drop analysis assumes bumps every 40 um
+along each M9 strap of a rail, each pad 16 um across; ``flow/bump_sources.py``
+writes those points from the routed DEF. The 3% static drop is shared as 1.0%
+inside an engine and 2.0% at the top; the measured figures are in the README.
+Power is an estimate, because the SRAM has a typical view only.
+
+Spare cells
+-----------
+
+Spare groups hold gates (NAND2, NOR2, INV, NAND3, NOR3, AOI22, OAI22, AO21,
+OA21, XOR2, MAJ, BUF) and, where they stand near functional flip-flops, two
+scan flip-flops a unit on the nearest functional clock leaf. Every input is
+tied low through a tie cell, and every row of each level is within 25 um of
+a group. Groups are named ``spare_groupN_cellMM`` (``spare_status_cellMM``
+for the engine's group by its status logic), and their gates are
+``dont_touch``.
+
+Revision B0
+-----------
+
+B0 changes only spare cells and metal from M1 up; every cell of A0 keeps its
+master and place. It is rebuilt from A0's routed databases:
+
+1. ``make b0-rtl`` applies ``eco/erg_engine_b0.patch`` and
+   ``eco/houlton_erg_b0.patch`` to a copy of the RTL in ``build/b0``.
+2. ``make b0-layouts`` runs ``flow/stages/7_eco_b0.tcl`` on each level's A0
+   database with the level's edits (``flow/erg_engine/eco_b0.tcl``: the clip
+   flag from one spare flop and four spare gates; ``flow/houlton_erg/eco_b0.tcl``:
+   the timer's accept loads moved onto ``accept_any``, no cell), reroutes the
+   touched nets, writes the B0 DEF, GDS, netlist and SPEF, compares the base
+   layers with A0 by DEF and by GDS, and proves each level's B0 netlist equal
+   to the patched RTL.
+3. ``make handoff-all`` writes B0's views beside A0's.
+
+The engine's views are identical in outline and pins between the revisions,
+so a chip floorplan built on A0 takes B0 unchanged.
