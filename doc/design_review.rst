@@ -152,5 +152,33 @@ test or run that covers the case; where that does not exist yet, it says so.
        signal, cleared by reset, marks. That net is kept in A0 near the spare
        flops and counted in the B0 gate budget.
      - A0: the clip run reads bit 3 as 0 through saturating drains and
-       clears. The B0 run that clips the last sample of a symbol is not
-       built yet, and no test case yet saturates the very last sample.
+       clears. B0: ``b0_clip`` saturates the last sample of a drain in I and
+       in Q in all eight engines, with clears landing 0, 1 and 2 cycles
+       after it (``designs/houlton_erg_b0.json``).
+   * - S5
+     - The engine's width was fixed by four abutted bank pairs, so its
+       32,000 cells went into height (117.2 x 148.5 um), and two rows of
+       engines made the top 533.5 x 333.4 um, 1.60:1 against about 2:1.
+       The channel check allowed 25% on the aspect and passed it.
+     - medium
+     - The engine's core width is solved from the top's aspect target and
+       its height from 52% utilization, which gives 132.95 x 130.95 um; the
+       extra width goes to the bank channels (14.8 um) and the pin edge. The
+       channel check allows 5% and fails the old layout.
+     - ``runs/a0_reshape.rst``: top 596.2 x 298.4 um, 2.00:1, both levels
+       signed off, global-route congestion in the engine down from 95 to 28
+       gcells.
+   * - S6
+     - B0's re-arm drops the unaligned term from the timer's trigger
+       acceptance, which synthesis had merged into the next-state logic of
+       some 30 timer registers. Rebuilding those cones from spares would take
+       well over the 20 gates of the budget, and a metal change alone could
+       not isolate the term.
+     - high
+     - The acceptance is a module of its own (``erg_trigger_accept``), kept
+       whole with its ports by synthesis and ``dont_touch`` in the layout, so
+       A0 has both ``accept_any`` (trigger and enable) and ``accept`` as nets.
+       B0 moves the accept loads onto ``accept_any`` and uses no cell.
+     - ``make b0-layouts``: two nets rerouted, no spare used, base layers
+       equal by DEF and GDS, the B0 netlist proved equal to the patched RTL;
+       ``b0_move`` and ``b0_resets`` in B0's bench.
