@@ -15,7 +15,8 @@ BENCH_SIM_THREADS ?= 2
 # one entry a run, plusargs joined by commas as the run is named
 BENCH_RUNS ?= test=workload test=update test=clip test=gap test=core_reset test=ring_reset \
               test=both_resets test=status test=first_access test=engine_nodes \
-              test=transfer_sweep,reset=core test=transfer_sweep,reset=ring
+              test=transfer_sweep,reset=core test=transfer_sweep,reset=ring \
+              test=ring_reset_offsets
 
 BENCH_SIM = poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
             --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/sim-cache
@@ -25,7 +26,8 @@ BENCH_XCHECK = poppy sim -f $(BENCH_FILE_LIST) tb/xcheck_tb.sv --top xcheck_tb -
 BENCH_VERILATOR = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
 # A run passes on a last line of BENCH PASS with no BENCH FAIL; lines that
-# start with "- " are Verilator's own. A failing run listed in signoff/pending
+# start with "- " are Verilator's own, and those that start with "poppy: " the
+# simulator's. A failing run listed in signoff/pending
 # under NAME:$(3):RUN is reported and does not stop make.
 define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1); \
@@ -37,7 +39,7 @@ define bench_loop
 	  $(2) $$plusargs > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'); \
 	  total=$$(awk -v total=$$total -v seconds=$$seconds 'BEGIN { printf "%.2f", total + seconds }'); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  last=$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    verdict=pass; \
 	  elif grep -q "^houlton_erg:$(3):$$run " signoff/pending; then \
