@@ -95,16 +95,16 @@ There are five chains, full scan, each flip-flop an SDFH whose output is
 inverted, so a chain's data arrives inverted at every second stage; the
 test patterns account for it.
 
-=======  ===========  ==========  ==============================================
-Chain    Clock        Flip-flops  Path
-=======  ===========  ==========  ==============================================
-0        ``core_clk`` 11,022      ``scan_in[0]``, chain 0 of engines 0 to 7,
-                                  the top's own flip-flops, ``scan_out[0]``
-1        ``core_clk`` 11,031      likewise for chain 1
-2        ``core_clk`` 11,023      likewise for chain 2
-3        ``core_clk`` 11,031      likewise for chain 3
-4        ``ring_clk`` 1,641       likewise on the ring clock
-=======  ===========  ==========  ==============================================
+=====  ============  ==========  ==============================================
+Chain  Clock         Flip-flops  Path
+=====  ============  ==========  ==============================================
+0      ``core_clk``  11,022      ``scan_in[0]``, chain 0 of engines 0 to 7,
+                                 the top's own flip-flops, ``scan_out[0]``
+1      ``core_clk``  11,031      likewise for chain 1
+2      ``core_clk``  11,023      likewise for chain 2
+3      ``core_clk``  11,031      likewise for chain 3
+4      ``ring_clk``  1,641       likewise on the ring clock
+=====  ============  ==========  ==============================================
 
 Every hand-over from one engine's tree to the next engine, and from engine 7
 to the top's own flip-flops, passes a lockup latch (``DLLx1``, open while

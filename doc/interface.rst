@@ -182,15 +182,15 @@ Write of an engine's ``STATUS``                Clears bits 1 and 2             C
 Ring ports (top)
 ----------------
 
-================  =========  ============================================
-Port              Direction  Description
-================  =========  ============================================
-ring_rx_data[7:0] in         Ring byte in, on ``ring_clk``.
-ring_rx_frame     in         Marks the bytes of a packet.
-ring_tx_data[7:0] out        Ring byte out, on ``ring_clk``. 0 while
-                             ``ring_tx_frame`` is 0.
-ring_tx_frame     out        Marks the bytes of a packet.
-================  =========  ============================================
+=================  =========  ============================================
+Port               Direction  Description
+=================  =========  ============================================
+ring_rx_data[7:0]  in         Ring byte in, on ``ring_clk``.
+ring_rx_frame      in         Marks the bytes of a packet.
+ring_tx_data[7:0]  out        Ring byte out, on ``ring_clk``. 0 while
+                              ``ring_tx_frame`` is 0.
+ring_tx_frame      out        Marks the bytes of a packet.
+=================  =========  ============================================
 
 Test ports (both levels)
 ------------------------

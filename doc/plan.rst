@@ -366,12 +366,12 @@ RTL freeze
 The RTL is frozen. Revision A0's outlines, from the routed layouts that A0
 was signed off on (the engine's width set by the top's aspect):
 
-==============  ==================  ============  ===========
-Level           Die (um)            Area (um2)    Utilization
-==============  ==================  ============  ===========
-``erg_engine``  132.95 x 130.95     17,410        52.1%
-``houlton_erg`` 596.16 x 298.44     177,920       81.4%
-==============  ==================  ============  ===========
+===============  ==================  ============  ===========
+Level            Die (um)            Area (um2)    Utilization
+===============  ==================  ============  ===========
+``erg_engine``   132.95 x 130.95     17,410        52.1%
+``houlton_erg``  596.16 x 298.44     177,920       81.4%
+===============  ==================  ============  ===========
 
 From here on, an RTL change needs a reason from a report, a review or a
 failing test. Two were made after the freeze, neither of which changes what

@@ -48,17 +48,17 @@ The worst setup paths of the engine stay inside the butterfly's complex
 multipliers (partial product to rounded sum), which the outline does not
 change:
 
-==========================  ==========================  ==========================
+==========================  =============================  ============================
 Figure                      1.60:1 (``engine_signoff_2``)  2.00:1 (this run)
-==========================  ==========================  ==========================
-Setup slack, SS, sign-off   +38.1 ps                    +28.7 ps
-Hold slack, FF, sign-off    +8.3 ps                     +9.0 ps
-Flow's final setup, SS      +26.1 ps (``g_product[1]``)  +22.8 ps (``g_product[2]``)
-Static drop                 0.44%                       0.23%
-Power, workload, TT         17.1 mW                     17.05 mW
-Die                         117.23 x 148.50 um          132.95 x 130.95 um
-Utilization                 52.0%                       52.1%
-==========================  ==========================  ==========================
+==========================  =============================  ============================
+Setup slack, SS, sign-off   +38.1 ps                       +28.7 ps
+Hold slack, FF, sign-off    +8.3 ps                        +9.0 ps
+Flow's final setup, SS      +26.1 ps (``g_product[1]``)    +22.8 ps (``g_product[2]``)
+Static drop                 0.44%                          0.23%
+Power, workload, TT         17.1 mW                        17.05 mW
+Die                         117.23 x 148.50 um             132.95 x 130.95 um
+Utilization                 52.0%                          52.1%
+==========================  =============================  ============================
 
 The setup margin fell by 9 ps. The worst path moved from one multiplier to
 another, so we take the change as placement noise in the multipliers' adder
