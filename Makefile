@@ -117,7 +117,7 @@ views: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(VIEW_DIR)/$(DESIGN_TOP)_FF.lib $(VIEW_
 $(VIEW_DIR)/stage: FORCE
 	mkdir -p $(VIEW_DIR)
 	echo $(VIEW_STAGE) | cmp -s - $@ || echo $(VIEW_STAGE) > $@
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) $(VIEW_DIR)/stage flow/stages/views.tcl
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(call stage_db,$(VIEW_STAGE)) $(VIEW_DIR)/stage flow/stages/views.tcl $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/stages/views.tcl \
 	  > $(LOG_DIR)/views.$*.log 2>&1 || (tail -20 $(LOG_DIR)/views.$*.log; exit 1)
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
