@@ -123,8 +123,10 @@ set setup_ws [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_ws [worst_slack -min]
 set hold_tns [total_negative_slack -min]
-set summary [format "flat %s setup_ws_ps %.1f setup_tns_ps %.1f hold_ws_ps %.1f hold_tns_ps %.1f" \
-  $run $setup_ws $setup_tns $hold_ws $hold_tns]
+set setup_past_latches [setup_slack_past_latches]
+set summary [format "flat %s setup_ws_ps %.1f setup_tns_ps %.1f hold_ws_ps %.1f hold_tns_ps %.1f setup_ws_past_latches_ps %s" \
+  $run $setup_ws $setup_tns $hold_ws $hold_tns \
+  [expr {$setup_past_latches eq "inf" ? "none" : [format %.1f $setup_past_latches]}]]
 puts $summary
 set channel [open $report_dir/$run.summary.txt w]
 puts $channel $summary

@@ -78,10 +78,27 @@ proc report_stage {name} {
     puts $summary "$corner setup_tns_ps [format %.1f [total_negative_slack -max -corner $corner]]"
     puts $summary "$corner hold_ws_ps [format %.1f [worst_slack -min -corner $corner]]"
   }
+  set edge_ws [setup_slack_past_latches ss]
+  if {$edge_ws ne "inf"} {
+    puts $summary "ss setup_ws_past_latches_ps [format %.1f $edge_ws]"
+  }
   puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
   puts $summary "utilization_pct [format %.1f [expr {100.0 * [design_utilization]}]]"
   close $summary
   puts [read_file $reports/$name.summary.txt]
+}
+
+# A lockup latch that borrows time reads 0 slack, so this gives the worst
+# setup slack of the paths that end elsewhere.
+proc setup_slack_past_latches {{corner ""}} {
+  set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set worst inf
+  foreach path [find_timing_paths -path_delay max {*}$corner_args -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set cell [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]
+    if {[string match DLL* $cell]} continue
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
 }
 
 proc read_file {path} {
