@@ -74,6 +74,80 @@ named in the first column.
      - 0
      - 0
      - 7,375 own cells
+   * - ``a0_reshape``
+     - erg_engine
+     - flow, final (2:1 width)
+     - +22.8
+     - 0
+     - +9.4
+     - 28 gcells at global route, none after
+     - 0
+     - 32,111
+   * - ``a0_reshape``
+     - erg_engine
+     - signed off (2:1 width)
+     - +28.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 32,111
+   * - ``top_signoff_2``
+     - houlton_erg
+     - sign-off ``--only equiv,rtl``, failed: latches from the scan stage
+     -
+     -
+     -
+     -
+     -
+     - 7,307 own cells
+   * - ``top_signoff_2``
+     - houlton_erg
+     - sign-off whole, failed ``clocks``: latch clock slew 95 ps
+     - 0.0 (latches)
+     - 0
+     -
+     - 0
+     - 0
+     -
+   * - ``top_signoff_2``
+     - houlton_erg
+     - sign-off ``--only clocks``, failed: one latch 140 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_signoff_2``
+     - houlton_erg
+     - signed off (2:1)
+     - 0.0 at latches, +87.9 past them
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,307 own cells
+   * - ``b0_layouts``
+     - erg_engine B0
+     - ECO routed
+     - +22.8
+     - 0
+     - +9.4
+     -
+     - 0
+     - +4 spare gates, +1 spare flop in use
+   * - ``b0_layouts``
+     - houlton_erg B0
+     - ECO routed
+     - 0.0 at latches
+     - 0
+     - +7.6
+     -
+     - 0
+     - no cell
 
-The last two rows are sign-off's extracted figures; the others are the
-flow's. The sign-off command's runs are recorded in the records named.
+Rows that say "signed off" or name a sign-off run give sign-off's extracted
+figures; the others are the flow's. The sign-off command's runs are
+recorded in the records named. On the 2:1 top, a lockup latch that borrows
+time reads 0 slack; "past them" is the worst path that ends elsewhere.
