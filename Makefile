@@ -218,7 +218,7 @@ B0_RTL_DIR = build/b0
 B0_PATCHES = eco/erg_engine_b0.patch eco/houlton_erg_b0.patch
 B0_RTL_FILES = $(addprefix $(B0_RTL_DIR)/,$(RTL_FILES))
 export A0_DIR
-ifneq ($(filter b0-%,$(MAKECMDGOALS)),)
+ifneq ($(filter-out b0-layouts,$(filter b0-%,$(MAKECMDGOALS))),)
 ifeq ($(abspath $(BUILD_DIR)),$(abspath $(A0_DIR)))
 $(error revision B0 needs a build folder other than A0_DIR)
 endif
