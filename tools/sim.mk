@@ -74,7 +74,7 @@ xcheck:
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_XCHECK) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xcheck.log 2>&1; code=$$?; \
 	  tail -n 5 $(BENCH_DIR)/xcheck.log; \
-	  [ $$code -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/xcheck.log)" = "XCHECK PASS" ]
+	  [ $$code -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(BENCH_DIR)/xcheck.log | tail -n 1)" = "XCHECK PASS" ]
 
 .DEFAULT_GOAL := $(bench_default_goal)
 
