@@ -360,6 +360,18 @@ signoff:
 	$(call signoff_step,sign-off houlton_erg B0,signoff run signoff/houlton_erg_b0.toml $(SIGNOFF_FLAGS)); \
 	cat $(SIGNOFF_LOG); exit $$failed
 
+# Release: the sign-off command's release bars on every level of both
+# revisions, which also compare the figures with the committed record, so
+# it follows a make signoff SIGNOFF_FLAGS=--record whose record is committed.
+.PHONY: release
+release:
+	status=0; \
+	for config in erg_engine houlton_erg erg_engine_b0 houlton_erg_b0; do \
+	  signoff run signoff/$$config.toml --release --out build/signoff/release-$$config > build/release-$$config.log 2>&1 || status=1; \
+	  tail -n 1 build/release-$$config.log; \
+	done; \
+	exit $$status
+
 # engine flow for CI
 ci-flow:
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine place

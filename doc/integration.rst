@@ -103,7 +103,7 @@ Chain  Clock         Flip-flops  Path
 1      ``core_clk``  11,031      likewise for chain 1
 2      ``core_clk``  11,023      likewise for chain 2
 3      ``core_clk``  11,031      likewise for chain 3
-4      ``ring_clk``  1,641       likewise on the ring clock
+4      ``ring_clk``  1,639       likewise on the ring clock
 =====  ============  ==========  ==============================================
 
 Every hand-over from one engine's tree to the next engine, and from engine 7

@@ -298,8 +298,23 @@ proc lockup_name {inst pin} {
 }
 
 # macro and clock pin that launch into a lockup latch
-# (through the repeaters that repair may have put between them)
 proc lockup_source {latch handovers} {
+  set driver [lockup_driver $latch]
+  if {$driver eq ""} {
+    return {}
+  }
+  set pin [[$driver getMTerm] getName]
+  foreach {out_pin clock_pin} $handovers {
+    if {$pin eq $out_pin} {
+      return [list [$driver getInst] $clock_pin]
+    }
+  }
+  return {}
+}
+
+# the macro output that drives a lockup latch, through the repeaters that
+# repair may have put between them
+proc lockup_driver {latch} {
   set net [[$latch findITerm D] getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -309,20 +324,14 @@ proc lockup_source {latch handovers} {
       }
     }
     if {$driver eq ""} {
-      return {}
+      return ""
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] isBlock]} {
-      set pin [[$driver getMTerm] getName]
-      foreach {out_pin clock_pin} $handovers {
-        if {$pin eq $out_pin} {
-          return [list $inst $clock_pin]
-        }
-      }
-      return {}
+      return $driver
     }
     if {![is_repeater $inst]} {
-      return {}
+      return ""
     }
     set net NULL
     foreach iterm [$inst getITerms] {
@@ -331,7 +340,7 @@ proc lockup_source {latch handovers} {
       }
     }
   }
-  return {}
+  return ""
 }
 
 # Lockup latches back beside their hand-overs
@@ -349,8 +358,7 @@ proc place_lockup_latches {handovers} {
       error "lockup latch [$inst getName] has no macro ahead of it"
     }
     set macro [lindex $source 0]
-    set out_pin [lockup_out_pin $inst]
-    set pin_box [[$macro findITerm $out_pin] getBBox]
+    set pin_box [[lockup_driver $inst] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
     set y [expr {[[$macro getBBox] yMin] - 3 * $row_height}]
     $inst setLocation $x $y
@@ -358,31 +366,4 @@ proc place_lockup_latches {handovers} {
     incr moved
   }
   puts "scan: $moved lockup latches beside their hand-overs"
-}
-
-# the macro output that drives a lockup latch, through repeaters
-proc lockup_out_pin {latch} {
-  set net [[$latch findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return [[$driver getMTerm] getName]
-    }
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return ""
 }
