@@ -2,32 +2,64 @@ name,figure,value
 erg_engine,bench_echo_samples_per_kcycle,1000
 erg_engine,bench_latency_cycles,8430
 erg_engine,bench_targets_per_symbol,4
-erg_engine,cell_area_um2,5676.5
-erg_engine,core_area_um2,16839.9
-erg_engine,die_area_um2,17409.2
+erg_engine,cell_area_um2,5699.51
+erg_engine,core_area_um2,16844.2
+erg_engine,die_area_um2,17409.5
 erg_engine,excepted_endpoints,36
 erg_engine,exceptions,14
-erg_engine,hold_slack_ns,0.008319
+erg_engine,hold_slack_ns,0.009003
 erg_engine,max_delays_ns,10.943
 erg_engine,period_ns,0.943
-erg_engine,power_mw,17.0722
-erg_engine,setup_slack_ns,0.038086
+erg_engine,power_mw,17.0517
+erg_engine,setup_slack_ns,0.028661
 erg_engine,synth_cells,32111
-erg_engine,timed_endpoints,21904
-erg_engine,wire_length_um,288651
+erg_engine,timed_endpoints,21960
+erg_engine,wire_length_um,267605
+erg_engine_b0,bench_echo_samples_per_kcycle,1000
+erg_engine_b0,bench_latency_cycles,8430
+erg_engine_b0,bench_targets_per_symbol,4
+erg_engine_b0,cell_area_um2,5699.51
+erg_engine_b0,core_area_um2,16844.2
+erg_engine_b0,die_area_um2,17409.5
+erg_engine_b0,excepted_endpoints,40
+erg_engine_b0,exceptions,14
+erg_engine_b0,hold_slack_ns,0.009003
+erg_engine_b0,max_delays_ns,10.943
+erg_engine_b0,period_ns,0.943
+erg_engine_b0,power_mw,17.0518
+erg_engine_b0,setup_slack_ns,0.028661
+erg_engine_b0,synth_cells,32067
+erg_engine_b0,timed_endpoints,21964
+erg_engine_b0,wire_length_um,267657
 houlton_erg,bench_echo_samples_per_kcycle,1000
 houlton_erg,bench_latency_cycles,8430
 houlton_erg,bench_targets_per_symbol,4
-houlton_erg,cell_area_um2,2303.63
-houlton_erg,core_area_um2,174176
-houlton_erg,die_area_um2,177902
+houlton_erg,cell_area_um2,2150.32
+houlton_erg,core_area_um2,174019
+houlton_erg,die_area_um2,177864
 houlton_erg,excepted_endpoints,2296
 houlton_erg,exceptions,14
-houlton_erg,hold_slack_ns,0.008606
+houlton_erg,hold_slack_ns,0.009257
 houlton_erg,max_delays_ns,10.943
 houlton_erg,period_ns,0.943
-houlton_erg,power_mw,140.46
-houlton_erg,setup_slack_ns,0.085941
-houlton_erg,synth_cells,7375
-houlton_erg,timed_endpoints,14154
-houlton_erg,wire_length_um,227649
+houlton_erg,power_mw,139.433
+houlton_erg,setup_slack_ns,0
+houlton_erg,synth_cells,7307
+houlton_erg,timed_endpoints,13970
+houlton_erg,wire_length_um,206042
+houlton_erg_b0,bench_echo_samples_per_kcycle,1000
+houlton_erg_b0,bench_latency_cycles,8430
+houlton_erg_b0,bench_targets_per_symbol,4
+houlton_erg_b0,cell_area_um2,2150.32
+houlton_erg_b0,core_area_um2,174019
+houlton_erg_b0,die_area_um2,177864
+houlton_erg_b0,excepted_endpoints,2296
+houlton_erg_b0,exceptions,14
+houlton_erg_b0,hold_slack_ns,0.009257
+houlton_erg_b0,max_delays_ns,10.943
+houlton_erg_b0,period_ns,0.943
+houlton_erg_b0,power_mw,139.438
+houlton_erg_b0,setup_slack_ns,0
+houlton_erg_b0,synth_cells,7285
+houlton_erg_b0,timed_endpoints,13970
+houlton_erg_b0,wire_length_um,206042
