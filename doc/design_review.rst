@@ -28,8 +28,8 @@ test or run that covers the case; where that does not exist yet, it says so.
        bump's pad, 40 um or less apart per rail. The drop is shared 1.0%
        engine and 2.0% top.
      - Sign-off's power and drop at both levels: 9.1 mW for an engine's
-       eight banks, 0.44% engine drop, 0.98% top drop fed at the bumps
-       (``runs/engine_signoff_2.rst``, ``runs/top_signoff.rst``).
+       eight banks, 0.23% engine drop, 1.15% top drop fed at the bumps, in
+       A0 and B0 (``runs/clean_signoff.rst``).
    * - R2
      - The B0 clip flag must catch a one-cycle saturation, so it needs a
        ``core_clk`` flop on an ungated leaf and a core-domain clear. Neither
@@ -100,7 +100,7 @@ test or run that covers the case; where that does not exist yet, it says so.
      - The engine outline is recomputed from the first routed pass before
        the freeze, and the top's outline from it.
      - The outline now plans for the measured growth; the signed-off engine
-       holds 52.0% (``make check-targets``, ``runs/engine_signoff_2.rst``).
+       holds 52.1% (``make check-targets``, ``runs/clean_signoff.rst``).
    * - R9
      - With both clocks at 10 ns in scan shift, the 10 ns ring port budget
        leaves nothing for ``ring_tx_data``.

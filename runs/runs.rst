@@ -147,6 +147,48 @@ named in the first column.
      - 0
      - no cell
 
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Drop
+     - Minutes
+   * - ``clean_signoff``
+     - erg_engine
+     - SIGNOFF PASS
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 20.9
+   * - ``clean_signoff``
+     - erg_engine_b0
+     - SIGNOFF PASS
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 21.8
+   * - ``clean_signoff``
+     - houlton_erg
+     - SIGNOFF PASS
+     - 0.0 at latches, +87.9 past them
+     - +9.3
+     - 1.15%
+     - 37.6
+   * - ``clean_signoff``
+     - houlton_erg_b0
+     - SIGNOFF PASS
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 38.2
+
+The clean sign-off's whole runs are in the table above; its failed first
+attempts are in its record.
+
 Rows that say "signed off" or name a sign-off run give sign-off's extracted
 figures; the others are the flow's. The sign-off command's runs are
 recorded in the records named. On the 2:1 top, a lockup latch that borrows
