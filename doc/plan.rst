@@ -279,6 +279,10 @@ the bank pins keep room for their wires. The butterfly, the multipliers and
 the pass logic fill the middle, and the load, drain, parameter and ring
 logic sit near the south edge.
 
+.. image:: engine_layout.png
+   :width: 400
+   :alt: Routed engine: eight SRAMs in four facing pairs along the north edge
+
 Every signal pin is on the south edge on M3, west to east in the order that
 the top's wiring takes: ring input, ring clock and reset, scan inputs, the
 sample inputs, core clock and reset, parameters, echo outputs, scan outputs,
