@@ -158,3 +158,28 @@ master and place. It is rebuilt from A0's routed databases:
 
 The engine's views are identical in outline and pins between the revisions,
 so a chip floorplan built on A0 takes B0 unchanged.
+
+Release 1.0
+-----------
+
+Release 1.0 holds revisions A0 and B0 of both levels, each signed off by
+the sign-off command's release run (``runs/clean_signoff.rst``). The
+figures that matter for integration:
+
+==============================  ==========================  ==========================
+Figure                          ``houlton_erg`` A0 and B0   ``erg_engine`` A0 and B0
+==============================  ==========================  ==========================
+Die                             596.16 x 298.35 um          132.95 x 130.95 um
+Setup slack, SS, 0.943 ns       0.0 ps at the lockup        +28.7 ps
+                                latches (borrowing), +87.9
+                                ps past them
+Hold slack, FF                  +9.3 ps                     +9.0 ps
+Scan shift setup, SS, 10 ns     +3.93 ns                    +5.40 ns
+Static drop                     1.15% (2.0% allowed)        0.23% (1.0% allowed)
+Power at the workload, TT       139.4 mW                    17.05 mW
+Cells                           7,307 own, 264,141 in all   32,111
+==============================  ==========================  ==========================
+
+The engine's figures are its own sign-off's; inside the top, flat timing
+over every engine's parasitics gives +22.8 ps of setup past the latches and
++7.6 ps of hold.

@@ -91,4 +91,34 @@ Hand-off
 (GDS, netlist, SPEF, LEF, three Liberty corners, two SDCs and the notes
 each).
 
-RELEASE_RESULTS
+Release 1.0
+-----------
+
+With the record committed (``342d0fc``), a clone of that commit beside the
+project's lock, its build folder linked to the clean build, ran
+``signoff run signoff/NAME.toml --release -j 4`` for all four
+configurations side by side (the commands of ``make release``):
+
+==================  =======  ================================================
+Configuration       Minutes  Verdict
+==================  =======  ================================================
+``erg_engine``      41.0     SIGNOFF PASS, 29 passed; not applicable: frozen,
+                             antenna, rebuilt, levels, faults
+``erg_engine_b0``   44.5     SIGNOFF PASS, 30 passed; not applicable:
+                             antenna, rebuilt, levels, faults
+``houlton_erg``     69.4     SIGNOFF PASS, 30 passed; not applicable: frozen,
+                             antenna, rebuilt, faults
+``houlton_erg_b0``  70.9     SIGNOFF PASS, 31 passed; not applicable:
+                             antenna, rebuilt, faults
+==================  =======  ================================================
+
+The lock check compared both limits files with the specification's and the
+record check found every figure within its bound of the committed record::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS erg_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run again: the project's own checks and the hand-off, which ran in the
+third clone above on the same layouts, and CI, which passed separately on
+a clean clone of ``342d0fc`` with an empty HOME in 15 minutes.
