@@ -27,12 +27,12 @@ BENCH_VERILATOR = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
 # A run passes on a last line of BENCH PASS with no BENCH FAIL; lines that
 # start with "- " are Verilator's own, and those that start with "poppy: " the
-# simulator's. A failing run listed in signoff/pending
-# under NAME:$(3):RUN is reported and does not stop make.
+# simulator's. A failing run listed in signoff/pending under
+# $(4):$(3):RUN is reported and does not stop make.
 define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1); \
 	status=0; total=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(5); do \
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  log=$(BENCH_DIR)/$(1)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
@@ -42,7 +42,7 @@ define bench_loop
 	  last=$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    verdict=pass; \
-	  elif grep -q "^houlton_erg:$(3):$$run " signoff/pending; then \
+	  elif grep -q "^$(4):$(3):$$run " signoff/pending; then \
 	    verdict="fail (listed)"; \
 	  else \
 	    verdict=fail; status=1; \
@@ -65,10 +65,38 @@ $(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_FILE_LIST) $(filter-out +%,$(shell 
 	  > $(BENCH_DIR)/verilator-build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/verilator-build.log; exit 1; }
 
 bench-verilator: $(BENCH_VERILATOR)
-	$(call bench_loop,verilator,$(BENCH_VERILATOR),bench)
+	$(call bench_loop,verilator,$(BENCH_VERILATOR),bench,houlton_erg,$(BENCH_RUNS))
 
 bench-sim:
-	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES),sim)
+	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES),sim,houlton_erg,$(BENCH_RUNS))
+
+# Revision B0: every A0 run and B0's own, on the patched RTL
+B0_RTL_DIR ?= build/b0
+B0_BENCH_RUNS ?= $(BENCH_RUNS) test=b0_move test=b0_resets test=b0_clip
+B0_BENCH_FILE_LIST = $(BENCH_DIR)/b0/files.f
+B0_BENCH_VERILATOR = $(BENCH_DIR)/b0/verilator/$(BENCH_TOP)
+B0_BENCH_SIM = poppy sim -f $(B0_BENCH_FILE_LIST) -D REVISION_B0 --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+               --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/b0/sim-cache
+
+.PHONY: bench-b0 bench-b0-verilator bench-b0-sim
+
+bench-b0: bench-b0-verilator bench-b0-sim
+
+$(B0_BENCH_FILE_LIST): $(BENCH_FILE_LIST) $(B0_RTL_DIR)/applied
+	@mkdir -p $(dir $@)
+	sed 's#^rtl/#$(B0_RTL_DIR)/rtl/#' $(BENCH_FILE_LIST) > $@
+
+$(B0_BENCH_VERILATOR): $(BENCH_SOURCES) $(B0_BENCH_FILE_LIST) $(B0_RTL_DIR)/applied $(wildcard tb/*.svh)
+	@mkdir -p $(BENCH_DIR)/b0/verilator
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/b0/verilator -DREVISION_B0 \
+	  --top-module $(BENCH_TOP) -f $(B0_BENCH_FILE_LIST) $(BENCH_SOURCES) -o $(BENCH_TOP) \
+	  > $(BENCH_DIR)/b0/verilator-build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/b0/verilator-build.log; exit 1; }
+
+bench-b0-verilator: $(B0_BENCH_VERILATOR)
+	$(call bench_loop,b0/verilator,$(B0_BENCH_VERILATOR),bench,houlton_erg_b0,$(B0_BENCH_RUNS))
+
+bench-b0-sim: $(B0_BENCH_FILE_LIST)
+	$(call bench_loop,b0/sim,$(B0_BENCH_SIM) $(BENCH_SOURCES),sim,houlton_erg_b0,$(B0_BENCH_RUNS))
 
 xcheck:
 	@mkdir -p $(BENCH_DIR)
