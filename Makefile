@@ -7,6 +7,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 
 include flow/kit.mk
 include $(sort $(wildcard tools/*.mk))
+include flow/lint.mk
 include flow/ci.mk
 
 RTL_FILES ?= rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv,$(sort $(wildcard rtl/*.sv)))

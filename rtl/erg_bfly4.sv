@@ -30,7 +30,6 @@ module erg_bfly4
   // write request
   output logic                   out_valid,
   output logic [2:0]             out_stage,
-  output logic                   out_inverse,
   output logic [7:0]             out_bfly,
   output logic [4*2*DATA_W-1:0]  out_data
 );
@@ -229,7 +228,6 @@ module erg_bfly4
   // write request
   assign out_valid = valid[LAST];
   assign out_stage = stage[LAST];
-  assign out_inverse = inverse[LAST];
   assign out_bfly = butterfly[LAST];
   assign out_data[WORD_W-1:0] = y0[Y0_DELAY-1];
 

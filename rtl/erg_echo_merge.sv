@@ -23,11 +23,8 @@ module erg_echo_merge
   // run may start from any state, and a random synchronizer can raise the
   // reset for two cycles without the engines seeing it. The flags feed the
   // check alone, so synthesis drops them.
-  logic [1:0] reset_run;
-  logic       reset_seen;
-
-  initial reset_run = 2'd0;
-  initial reset_seen = 1'b0;
+  logic [1:0] reset_run = 2'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
     if (!rst) begin

@@ -218,7 +218,6 @@ module erg_engine
     .tw_w3(tw_w3),
     .out_valid(xfm_wr_valid),
     .out_stage(xfm_wr_stage),
-    .out_inverse(),
     .out_bfly(xfm_wr_bfly),
     .out_data(xfm_wr_data)
   );

@@ -33,10 +33,8 @@ package erg_pkg;
   localparam int PASS_READS = FFT_LEN + 2 * LEAK_HALF;
   localparam int INV_START = 6848;
   localparam int DRAIN_START = 8288;
-  localparam int DRAIN_LATENCY = 8;
   localparam int ACC_LAG = 16;
   localparam int PRM_START = 8;
-  localparam int PRM_WORDS = NUM_TARGETS * (LEAK_TAPS + 2);
 
   // engine arithmetic latencies
   localparam int MEM_RD_LAT = 4;

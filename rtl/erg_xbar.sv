@@ -76,11 +76,8 @@ module erg_xbar (
 
   // checks armed after a reset
   // The flags feed the assertions alone, so synthesis drops them.
-  logic [1:0] reset_run;
-  logic       reset_seen;
-
-  initial reset_run = 2'd0;
-  initial reset_seen = 1'b0;
+  logic [1:0] reset_run = 2'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
     if (!rst) begin
