@@ -417,6 +417,277 @@ phase for that symbol.
 
 ``out_valid`` rises at slot count 8296 and stays high for 1,152 cycles. The
 drain runs on a counter of its own from slot count 8288, so a later
-``in_start`` never disturbs it. The top never starts an engine's slot less
-than 9,216 cycles after its previous one; an ``in_start`` while the sequencer
-is busy restarts the sequencer and sets ``STATUS.overrun``.
+``in_start`` does not stop it. The top never starts an engine's slot less
+than 9,216 cycles after its previous one.
+
+Parameter words
+~~~~~~~~~~~~~~~
+
+The engine counts parameter words from ``in_start``, wherever in the slot
+they come. A word in the ``in_start`` cycle itself is ignored. From slot
+count 1 on every word is taken up to the twentieth, and later words are
+ignored until the next ``in_start``, so a 21st word changes nothing. Pass m
+takes the words of target m once, so they must have arrived by slot count
+2486 + 1088 m, and a word of target m that arrives later changes nothing in
+that slot. An ``in_start`` disables every target until the target's word 0
+arrives, so a slot without words echoes zeros. The other words are held
+until they are written again, which means that a target whose word 0 arrived
+without all of its other words uses the last value taken for each of them.
+For example, a slot whose words start at count 2483 gets target 0's last tap
+at count 2487, too late, and target 0 uses the last tap of the slot before.
+
+Restart and overrun
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer is busy from slot count 1 to 8287. An ``in_start`` in that
+time is an overrun, and it restarts the sequencer in its own cycle. From
+there the engine behaves as if it had been idle: slot counts start again at
+the new ``in_start``, the engine loads the symbol that comes with it and
+counts parameter words from it, and the echo leaves from slot count 8296 of
+the new slot, computed from the new symbol and words alone. The interrupted
+slot never drains, so its echo never leaves. The restart stops each phase in
+the same way:
+
+=====================  ==================  ===================================================
+Phase interrupted      Slot counts         What the restart stops
+=====================  ==================  ===================================================
+Load                   1 to 1055           The load, which starts again at sample 0
+Forward transform      1056 to 2495        The stage under way, and its pending writes
+Pass m (m = 0 to 3)    2496 + 1088 m to    The pass's reads and writes of the sample sets
+                       3583 + 1088 m       (its pipeline runs empty, unused)
+Inverse transform      6848 to 8287        The stage under way, and at count 8287 the drain
+                                           that would start at count 8288
+=====================  ==================  ===================================================
+
+``STATUS.overrun`` is set at the rising edge that ends slot count 1 of the
+new slot and stays set until a write of ``STATUS`` or a reset. ``busy`` stays
+1 and falls as for the new slot. The interrupted slot sets no ``done``, but
+an echo of the slot before that is still draining is not disturbed, and its
+end sets ``done`` as usual.
+
+An ``in_start`` at slot count 8288 or later is no overrun and starts a slot
+as usual. The drain of the slot before still reads set B up to its last
+sample, while the new slot's forward transform writes set B, so a start at
+count 8288 to 8385 corrupts the end of the draining echo and the whole next
+echo, and no status bit shows it. Starts must therefore be at least 8,386
+cycles apart. The top's 9,216 leave 830 cycles of margin.
+
+Resets at the engine
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset passes the engine's own two-flop synchronizer (see `Clocks and
+resets`_), which gives these counts at the engine's ports.
+
+Core reset. Let edge 1 be the first ``core_clk`` rising edge at which
+``core_rst_n`` is sampled low. The engine runs on through edge 2. After edge
+3, ``out_valid``, ``out_i`` and ``out_q`` are 0, and the sequencer, the
+drain and the sticky bits are cleared, so an echo that is draining stops
+and a slot under way never echoes. Stored parameter words, both sample sets
+and everything on the ring side keep their contents. After the reset, let
+edge 1 be the first rising edge at which ``core_rst_n`` is sampled high. An
+``in_start`` sampled at edge 3 or later is accepted (edge 4 if the first
+synchronizer stage resolves late), and one sampled at edge 2 or earlier is
+ignored. A start at edge 2 followed by one at edge 3 is therefore a single
+slot from edge 3, with no overrun.
+
+Ring reset. Let edge 1 be the first ``ring_clk`` rising edge at which
+``ring_rst_n`` is sampled low. The node still forwards the bytes that it
+takes at edges 1 and 2. From edge 3 it takes none, and ``ring_tx_frame`` and
+``ring_tx_data`` are 0, so a packet cut by the reset leaves as a frame of
+fewer than four bytes and its write is lost. ``SCRATCH`` is cleared, and so
+are the sticky bits, through the core domain's copy of the reset. A sticky
+event while that copy is active does not stay set. ``busy`` and the slot
+under way are not touched, and its echo leaves as usual. After the reset,
+let edge 1 be the first rising edge at which ``ring_rst_n`` is sampled high.
+The node takes bytes from edge 3 (edge 4 if the first synchronizer stage
+resolves late), so a packet whose hop byte arrives at edge 3 is served, and
+a frame that is already running at edge 2 is dropped to its end.
+
+Both resets together act as each does alone.
+
+At an engine's own ``ring_rx_*`` ports, a packet for that engine carries hop
+0, because every node ahead of it has decremented the hop. A packet with hop
+1 leaves the engine unserved with hop 0, and every byte leaves on
+``ring_tx_*`` one ring cycle after it entered.
+
+Engine clock enables
+--------------------
+
+Every datapath register of the engine and the clock of every SRAM bank sit
+behind an integrated clock gate (``erg_clock_gate``), and each gate's enable
+opens only in the cycles in which its phase has work. The enables follow the
+slot schedule, so we give them in slot counts, with count 0 the cycle of
+``in_start``. The engine registers ``in_start``, so each phase starts one
+count after the count at which the sequencer decodes it, which is the count
+that the plan's schedule gives. The counts below hold for ``in_valid`` at
+counts 0 to 1023 and the 20 parameter words at counts 8 to 27, as the top
+sends them. Instance names are those inside ``erg_engine``.
+
+Transform stages
+~~~~~~~~~~~~~~~~
+
+A stage issues one butterfly a count for 256 counts and then waits 32
+counts for its last writes. The sequencer's stage number (``xfm_stage``)
+holds s through the stage's counts, and ``xfm_valid`` is 1 at its issue
+counts.
+
+==========  =============================  ================================
+Transform   Stage s (0 to 4)               Butterfly b (0 to 255) issued at
+==========  =============================  ================================
+Forward     1057 + 288 s to 1344 + 288 s   1057 + 288 s + b
+Inverse     6849 + 288 s to 7136 + 288 s   6849 + 288 s + b
+==========  =============================  ================================
+
+Stage s reads set A and writes set B for even s, and reads B and writes A
+for odd s. A butterfly's write request leaves 9 counts after its issue.
+
+Bank clocks
+~~~~~~~~~~~
+
+A bank request is registered at the macro pins, and the macro clock is
+enabled (``u_ram_gate``) in the next count, the access cycle, whose ending
+edge performs the access. Below, d(i) is the bank of sample index i, the
+sum of its base-4 digits mod 4, and P = 2497 + 1088 p is the launch count of
+pass p. For example, load sample 6 (digits 1 and 2) goes to bank a3 with its
+macro clock enabled at count 8.
+
+Access cycles of set A:
+
+=====================================  ==========================  ===========
+Phase                                  Access cycles               Bank
+=====================================  ==========================  ===========
+Load of sample n (0 to 1023)           n + 2                       a d(n)
+Forward stages 0, 2, 4 (read)          1058 to 1313, 1634 to       every bank
+                                       1889, 2210 to 2465
+Forward stages 1, 3 (write)            1355 to 1610, 1931 to 2186  every bank
+Pass p = 1 to 3, accumulator read of   P + 1 + j                   a d(k)
+bin k = (512 + j) mod 1024
+Pass p = 0 to 3, accumulator write of  P + 17 + j                  a d(k)
+bin k = (512 + j) mod 1024
+Inverse stages 0, 2, 4 (read)          6850 to 7105, 7426 to       every bank
+                                       7681, 8002 to 8257
+Inverse stages 1, 3 (write)            7147 to 7402, 7723 to 7978  every bank
+=====================================  ==========================  ===========
+
+Access cycles of set B:
+
+=====================================  ==========================  ===========
+Phase                                  Access cycles               Bank
+=====================================  ==========================  ===========
+Forward stages 0, 2, 4 (write)         1067 to 1322, 1643 to       every bank
+                                       1898, 2219 to 2474
+Forward stages 1, 3 (read)             1346 to 1601, 1922 to 2177  every bank
+Pass p, spectrum read of bin           P + 1 + j                   b d(k)
+k = (511 + j) mod 1024, j = 0 to 1025
+Inverse stages 0, 2, 4 (write)         6859 to 7114, 7435 to       every bank
+                                       7690, 8011 to 8266
+Inverse stages 1, 3 (read)             7138 to 7393, 7714 to 7969  every bank
+Drain of sample m (0 to 1151), index   8292 + m                    b d(i)
+i = (m - 128) mod 1024
+=====================================  ==========================  ===========
+
+In the accumulator rows j runs from 0 to 1023. The pin registers' gate
+(``u_pin_gate``) opens in the count before each access cycle, the write data
+gate (``u_wdata_gate``) in that count for a write, and the read data gate
+(``u_read_gate``) in the count after each read access.
+
+Enabled macro clock edges in one slot:
+
+==========  ====  ==========  ======  =====  =====
+Bank        Load  Transforms  Passes  Drain  Total
+==========  ====  ==========  ======  =====  =====
+a0 to a3    256   2,560       1,792   0      4,608
+b0          0     2,560       1,024   288    3,872
+b1          0     2,560       1,028   288    3,876
+b2          0     2,560       1,028   288    3,876
+b3          0     2,560       1,024   288    3,872
+==========  ====  ==========  ======  =====  =====
+
+Each pass reads bins 511 and 512 twice (the band-edge reads), and they sit
+in b1 and b2. The drain reads indices 896 to 1023 twice, 32 of them in each
+bank. The drain runs on its own counter across the next slot: with slots
+9,216 counts apart, its last 228 accesses fall on counts 0 to 227 of the
+next slot, so in steady state the edges between two ``in_start`` pulses
+equal the totals above. The first slot after a reset has no drain before it,
+so its B banks see no edges at counts 0 to 227.
+
+Gates of the phases
+~~~~~~~~~~~~~~~~~~~
+
+For the transforms the table gives the forward stages, and the inverse
+stages are the same 5,792 counts later. An issue count is a count at which
+``xfm_valid`` is 1.
+
+==============================================  ==========================================
+Gate                                            Enabled at slot counts
+==============================================  ==========================================
+``u_sample_gate``                               While ``in_valid`` is 1 (0 to 1023)
+``u_prm_gate``                                  While ``prm_valid`` is 1 (8 to 27)
+``u_load.u_index_gate``                         1 to 1024, a count after ``in_valid``
+``u_param_regs`` word gate of word w (0 to 19)  9 + w
+``u_seq.u_count_gate``                          1 to 8288
+``u_seq.u_xfm_gate``                            1056 to 2496 and 6848 to 8288
+``u_seq.u_prm_gate``                            2488 + 1088 p
+``u_bfly4.u_gate``                              Each issue count and the 8 after it,
+                                                1057 + 288 s to 1320 + 288 s
+``u_bfly4`` product gates (3)                   6 to 8 after each issue,
+                                                1063 + 288 s to 1320 + 288 s
+``u_twiddle.u_gate``                            2 after each issue, 1059 + 288 s to
+                                                1314 + 288 s
+``u_twiddle`` twiddle lookup gates (3)          3 to 5 after each issue, 1060 + 288 s
+                                                to 1317 + 288 s
+``u_target_pass.u_gate``                        P to P + 1039
+``u_target_pass`` ramp and kernel gates         P + 1 to P + 1039
+``u_target_pass.u_accumulator_gate``            P + 1 to P + 1039, passes 1 to 3
+``u_twiddle.u_phasor`` gate                     P + 1 to P + 1041
+``u_xbar`` lane gate j                          3 after each read request returned on
+                                                lane j: lanes 0 to 3 for the transform
+                                                (1060 + 288 s to 1315 + 288 s), lane 0
+                                                for spectrum reads (P + 3 to P + 1028)
+                                                and drain reads (8294 to 9445), lane 1
+                                                for accumulator reads (P + 3 to P + 1026,
+                                                passes 1 to 3)
+``u_drain.u_count_gate``                        8289 to 9441
+``u_drain.u_out_gate``                          8295 to 9447, and while the core reset
+                                                acts
+==============================================  ==========================================
+
+A parameter word that arrives in the ``in_start`` cycle opens no word gate,
+and nor does one after the twentieth. While the engine is idle (after a
+reset or once the drain has ended) every gate is closed except
+``u_sample_gate`` and ``u_prm_gate``, which follow the ports.
+
+Restarts and resets
+~~~~~~~~~~~~~~~~~~~
+
+An ``in_start`` starts a new slot at count 0 in any cycle in which the
+core reset does not act, also while the sequencer is busy. In the
+``in_start`` cycle the old slot still runs at its own count. At count 1 the
+old slot issues nothing and makes no transform or pass access to the
+banks, but the enables that are registered from the count before
+(``u_seq.u_xfm_gate``, ``u_seq.u_prm_gate``, a pass launch and a drain
+launch) still show the old schedule for that count. From count 2 on only the
+new slot's schedule opens gates, except for work that was already under way,
+which runs to its end:
+
+* the butterfly pipeline and twiddle lookups, up to 8 counts after the last
+  issue,
+* a target pass already launched, whose gates stay open for their 1,040
+  counts (the phasor lookup 1,042) although its bank accesses have stopped,
+* a drain already launched, with its bank accesses.
+
+Pass p is launched unless an ``in_start`` comes at counts 1 to P - 2 of its
+slot, and the drain unless one comes at counts 1 to 8287. The new slot's
+load and parameter words follow ``in_valid`` and ``prm_valid`` from its own
+``in_start``. The edge totals above hold for a slot that starts while the
+sequencer is idle and runs to its drain's end without a reset or a restart.
+
+A core reset acts through the engine's two-flop synchronizer (see `Clocks
+and resets`_). Let edge 1 be the first ``core_clk`` rising edge at which
+``core_rst_n`` is sampled low. The gates follow the schedule in the cycles
+that end at edges 1 to 3, and after edge 3 every gate is closed, a running
+drain included, except the two port gates and ``u_drain.u_out_gate``, which
+is open from the cycle that ends at edge 3 for as long as the reset acts. An
+``in_start`` while the reset acts is ignored. After the reset the engine is
+idle until the first accepted ``in_start``, whose slot follows the tables
+from count 0. A ring reset alone changes no enable.
