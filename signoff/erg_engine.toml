@@ -113,3 +113,23 @@ reason = "a STATUS write toggles this flop; the core domain synchronizes it and 
 [[retimed]]
 registers = ["u_bfly4.g_product*.u_cmul.*", "u_target_pass.u_ramp.*", "u_target_pass.u_kernel.*"]
 reason = "synthesis recodes the partial-product registers of every pipelined complex multiplier, so their names and encodings differ from the RTL; the placed netlist is proved equal to the RTL by the flow's equivalence check (make equiv)"
+
+# engine on its own ports: restarts, extra words and resets that the top never makes
+[[extra_bench]]
+top = "erg_engine_tb"
+files = ["tb/erg_engine_tb.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=slots",
+  "+test=restart_load",
+  "+test=restart_forward",
+  "+test=restart_pass0",
+  "+test=restart_pass1",
+  "+test=restart_pass2",
+  "+test=restart_pass3",
+  "+test=restart_inverse",
+  "+test=words",
+  "+test=ring_reset",
+  "+test=core_reset",
+  "+test=both_resets",
+]

@@ -125,3 +125,23 @@ reason = "synthesis recodes the partial-product registers of every pipelined com
 scheme = "synchroniser"
 from = ["spare_status_cell01"]
 reason = "the clip flag of STATUS bit 3, held in a spare flop since B0, read by the ring through the same two-flop synchronizer"
+
+# engine on its own ports: restarts, extra words and resets that the top never makes
+[[extra_bench]]
+top = "erg_engine_tb"
+files = ["tb/erg_engine_tb.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=slots",
+  "+test=restart_load",
+  "+test=restart_forward",
+  "+test=restart_pass0",
+  "+test=restart_pass1",
+  "+test=restart_pass2",
+  "+test=restart_pass3",
+  "+test=restart_inverse",
+  "+test=words",
+  "+test=ring_reset",
+  "+test=core_reset",
+  "+test=both_resets",
+]
