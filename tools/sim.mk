@@ -6,6 +6,9 @@ bench_default_goal := $(.DEFAULT_GOAL)
 BENCH_DIR ?= build/bench
 BENCH_TOP = houlton_erg_tb
 BENCH_SOURCES = tb/houlton_erg_tb.sv
+# The clock-enable checks are bound inside the engine, which the sign-off
+# bench may not do, so they are compiled into these runs alone.
+BENCH_CHECKS = tb/erg_gate_checks.sv
 BENCH_FILE_LIST = tb/houlton_erg.f
 BENCH_PERIOD_NS ?= 0.943
 BENCH_SEED ?= 1
@@ -58,7 +61,7 @@ endef
 
 bench: bench-verilator bench-sim
 
-$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_FILE_LIST) $(filter-out +%,$(shell cat $(BENCH_FILE_LIST))) $(wildcard tb/*.svh)
+$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_FILE_LIST) $(filter-out +%,$(shell cat $(BENCH_FILE_LIST))) $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/verilator \
 	  --top-module $(BENCH_TOP) -f $(BENCH_FILE_LIST) $(BENCH_SOURCES) -o $(BENCH_TOP) \
@@ -68,7 +71,7 @@ bench-verilator: $(BENCH_VERILATOR)
 	$(call bench_loop,verilator,$(BENCH_VERILATOR),bench,houlton_erg,$(BENCH_RUNS))
 
 bench-sim:
-	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES),sim,houlton_erg,$(BENCH_RUNS))
+	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_CHECKS),sim,houlton_erg,$(BENCH_RUNS))
 
 # Revision B0: every A0 run and B0's own, on the patched RTL
 B0_RTL_DIR ?= build/b0
@@ -86,23 +89,89 @@ $(B0_BENCH_FILE_LIST): $(BENCH_FILE_LIST) $(B0_RTL_DIR)/applied
 	@mkdir -p $(dir $@)
 	sed 's#^rtl/#$(B0_RTL_DIR)/rtl/#' $(BENCH_FILE_LIST) > $@
 
-$(B0_BENCH_VERILATOR): $(BENCH_SOURCES) $(B0_BENCH_FILE_LIST) $(B0_RTL_DIR)/applied $(wildcard tb/*.svh)
+$(B0_BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_CHECKS) $(B0_BENCH_FILE_LIST) $(B0_RTL_DIR)/applied $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)/b0/verilator
 	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/b0/verilator -DREVISION_B0 \
-	  --top-module $(BENCH_TOP) -f $(B0_BENCH_FILE_LIST) $(BENCH_SOURCES) -o $(BENCH_TOP) \
+	  --top-module $(BENCH_TOP) -f $(B0_BENCH_FILE_LIST) $(BENCH_SOURCES) $(BENCH_CHECKS) -o $(BENCH_TOP) \
 	  > $(BENCH_DIR)/b0/verilator-build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/b0/verilator-build.log; exit 1; }
 
 bench-b0-verilator: $(B0_BENCH_VERILATOR)
 	$(call bench_loop,b0/verilator,$(B0_BENCH_VERILATOR),bench,houlton_erg_b0,$(B0_BENCH_RUNS))
 
 bench-b0-sim: $(B0_BENCH_FILE_LIST)
-	$(call bench_loop,b0/sim,$(B0_BENCH_SIM) $(BENCH_SOURCES),sim,houlton_erg_b0,$(B0_BENCH_RUNS))
+	$(call bench_loop,b0/sim,$(B0_BENCH_SIM) $(BENCH_SOURCES) $(BENCH_CHECKS),sim,houlton_erg_b0,$(B0_BENCH_RUNS))
+
+# Engine bench on the engine's own ports, A0 and B0
+ENGINE_BENCH_TOP = erg_engine_tb
+ENGINE_BENCH_SOURCES = tb/erg_engine_tb.sv $(BENCH_CHECKS)
+ENGINE_BENCH_FILE_LIST = tb/erg_engine.f
+ENGINE_BENCH_RUNS ?= test=slots test=restart_load test=restart_forward test=restart_pass0 test=restart_pass1 \
+                     test=restart_pass2 test=restart_pass3 test=restart_inverse test=words test=ring_reset \
+                     test=core_reset test=both_resets
+ENGINE_BENCH_VERILATOR = $(BENCH_DIR)/engine/verilator/$(ENGINE_BENCH_TOP)
+ENGINE_BENCH_SIM = poppy sim -f $(ENGINE_BENCH_FILE_LIST) --top $(ENGINE_BENCH_TOP) --seed $(BENCH_SEED) \
+                   --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/engine/sim-cache
+B0_ENGINE_BENCH_FILE_LIST = $(BENCH_DIR)/engine_b0/files.f
+B0_ENGINE_BENCH_VERILATOR = $(BENCH_DIR)/engine_b0/verilator/$(ENGINE_BENCH_TOP)
+B0_ENGINE_BENCH_SIM = poppy sim -f $(B0_ENGINE_BENCH_FILE_LIST) -D REVISION_B0 --top $(ENGINE_BENCH_TOP) --seed $(BENCH_SEED) \
+                      --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/engine_b0/sim-cache
+
+.PHONY: bench-engine bench-engine-b0
+
+bench-engine: $(ENGINE_BENCH_VERILATOR)
+	$(call bench_loop,engine/verilator,$(ENGINE_BENCH_VERILATOR),bench,erg_engine,$(ENGINE_BENCH_RUNS))
+	$(call bench_loop,engine/sim,$(ENGINE_BENCH_SIM) $(ENGINE_BENCH_SOURCES),sim,erg_engine,$(ENGINE_BENCH_RUNS))
+
+bench-engine-b0: $(B0_ENGINE_BENCH_VERILATOR)
+	$(call bench_loop,engine_b0/verilator,$(B0_ENGINE_BENCH_VERILATOR),bench,erg_engine_b0,$(ENGINE_BENCH_RUNS))
+	$(call bench_loop,engine_b0/sim,$(B0_ENGINE_BENCH_SIM) $(ENGINE_BENCH_SOURCES),sim,erg_engine_b0,$(ENGINE_BENCH_RUNS))
+
+$(ENGINE_BENCH_VERILATOR): $(ENGINE_BENCH_SOURCES) $(ENGINE_BENCH_FILE_LIST) $(shell grep '^rtl/' $(ENGINE_BENCH_FILE_LIST))
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(dir $@) \
+	  --top-module $(ENGINE_BENCH_TOP) -f $(ENGINE_BENCH_FILE_LIST) $(ENGINE_BENCH_SOURCES) -o $(ENGINE_BENCH_TOP) \
+	  > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+$(B0_ENGINE_BENCH_FILE_LIST): $(ENGINE_BENCH_FILE_LIST) $(B0_RTL_DIR)/applied
+	@mkdir -p $(dir $@)
+	sed 's#^rtl/#$(B0_RTL_DIR)/rtl/#' $(ENGINE_BENCH_FILE_LIST) > $@
+
+$(B0_ENGINE_BENCH_VERILATOR): $(ENGINE_BENCH_SOURCES) $(B0_ENGINE_BENCH_FILE_LIST) $(B0_RTL_DIR)/applied
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(dir $@) -DREVISION_B0 \
+	  --top-module $(ENGINE_BENCH_TOP) -f $(B0_ENGINE_BENCH_FILE_LIST) $(ENGINE_BENCH_SOURCES) -o $(ENGINE_BENCH_TOP) \
+	  > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
 
 xcheck:
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_XCHECK) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xcheck.log 2>&1; code=$$?; \
 	  tail -n 5 $(BENCH_DIR)/xcheck.log; \
 	  [ $$code -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(BENCH_DIR)/xcheck.log | tail -n 1)" = "XCHECK PASS" ]
+
+# The clock-gate faults that the sign-off's bench cannot see, each run as
+# the workload with the clock-enable checks. The simulator exits 1 on their
+# $error, and the message must be theirs.
+GATE_MUTANTS_DIR = $(BENCH_DIR)/gate_mutants
+
+.PHONY: gate-mutants
+
+gate-mutants:
+	@mkdir -p $(GATE_MUTANTS_DIR)
+	python3 tests/cases/gate_mutants.py $(GATE_MUTANTS_DIR)
+	@status=0; \
+	for folder in $(GATE_MUTANTS_DIR)/*/; do \
+	  log=$$folder/workload.log; \
+	  poppy sim -f $$folder/files.f $(BENCH_SOURCES) $(BENCH_CHECKS) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --threads $(BENCH_SIM_THREADS) --cache $$folder/sim-cache +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "at slot count .*: expected .*, seen" $$log; then \
+	    echo "caught $$(cat $$folder/fault.txt)"; \
+	    grep -m 1 "at slot count .*: expected .*, seen" $$log | sed 's/^/    /'; \
+	  else \
+	    echo "FAIL: not caught by the clock-enable checks: $$(cat $$folder/fault.txt)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 .DEFAULT_GOAL := $(bench_default_goal)
 
