@@ -373,6 +373,22 @@ release:
 	done; \
 	exit $$status
 
+# Proof that the top never raises an engine's overrun, and the same proof on
+# a timer that aligns at once, which must not pass
+FORMAL_DIR = build/formal
+.PHONY: proofs
+proofs:
+	mkdir -p $(FORMAL_DIR)/damaged
+	sed 's/assign apply = (accept && (!running || boundary)) ||/assign apply = accept ||/' rtl/erg_symbol_timer.sv \
+	  > $(FORMAL_DIR)/damaged/erg_symbol_timer.sv
+	! cmp -s rtl/erg_symbol_timer.sv $(FORMAL_DIR)/damaged/erg_symbol_timer.sv
+	sed 's#^rtl/erg_symbol_timer.sv#$(FORMAL_DIR)/damaged/erg_symbol_timer.sv#' formal/overrun.sby > $(FORMAL_DIR)/damaged/overrun.sby
+	! $(PINNED) sby -f -d $(FORMAL_DIR)/damaged/run $(FORMAL_DIR)/damaged/overrun.sby > $(FORMAL_DIR)/damaged.log 2>&1
+	grep -E "DONE \((UNKNOWN|FAIL)" $(FORMAL_DIR)/damaged.log
+	$(PINNED) sby -f -d $(FORMAL_DIR)/overrun formal/overrun.sby > $(FORMAL_DIR)/overrun.log 2>&1 \
+	  || { tail -n 20 $(FORMAL_DIR)/overrun.log; exit 1; }
+	grep "DONE (PASS, rc=0)" $(FORMAL_DIR)/overrun.log
+
 # engine flow for CI
 ci-flow:
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine place
