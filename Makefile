@@ -353,6 +353,12 @@ signoff:
 	$(call signoff_step,top checks,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check); \
 	$(call signoff_step,engine scan shift,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift); \
 	$(call signoff_step,top scan shift,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg SCAN_STAGE=5_final scan-shift); \
+	$(call signoff_step,bench A0,$(MAKE) bench); \
+	$(call signoff_step,bench B0,$(MAKE) bench-b0); \
+	$(call signoff_step,engine bench A0 and B0,$(MAKE) bench-engine bench-engine-b0); \
+	$(call signoff_step,clock-gate faults,$(MAKE) gate-mutants); \
+	$(call signoff_step,overrun proof,$(MAKE) proofs); \
+	$(call signoff_step,lint,$(MAKE) test-lint); \
 	$(call signoff_step,four-state run,$(MAKE) xcheck); \
 	$(call signoff_step,flat timing,$(MAKE) flat-timing); \
 	$(call signoff_step,sign-off erg_engine,signoff run signoff/erg_engine.toml $(SIGNOFF_FLAGS)); \
@@ -388,6 +394,31 @@ proofs:
 	$(PINNED) sby -f -d $(FORMAL_DIR)/overrun formal/overrun.sby > $(FORMAL_DIR)/overrun.log 2>&1 \
 	  || { tail -n 20 $(FORMAL_DIR)/overrun.log; exit 1; }
 	grep "DONE (PASS, rc=0)" $(FORMAL_DIR)/overrun.log
+
+# Layouts against those of release 1.0, built again from its commit in a
+# clone of this repository. GDS dates are cleared before the comparison. The
+# comparison is seen to fail first on the damaged copy of B0's engine.
+RELEASE_1_0 = 57c4801
+REFERENCE_DIR = build/reference-1.0
+COMPARED_LAYOUTS = erg_engine/5_final.def erg_engine/6_final.gds houlton_erg/5_final.def houlton_erg/6_final.gds \
+                   erg_engine_b0/7_eco_b0.def erg_engine_b0/7_eco_b0.gds houlton_erg_b0/7_eco_b0.def houlton_erg_b0/7_eco_b0.gds
+.PHONY: compare-1.0
+$(REFERENCE_DIR)/built:
+	rm -rf $(REFERENCE_DIR) && git clone -q . $(REFERENCE_DIR) && git -C $(REFERENCE_DIR) checkout -q $(RELEASE_1_0)
+	mkdir -p $(REFERENCE_DIR)/build
+	$(MAKE) -C $(REFERENCE_DIR) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views
+	$(MAKE) -C $(REFERENCE_DIR) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds
+	$(MAKE) -C $(REFERENCE_DIR) b0-layouts
+	touch $@
+compare-1.0: $(REFERENCE_DIR)/built
+	mkdir -p build/damaged/erg_engine_b0
+	cp build/erg_engine_b0/7_eco_b0.damaged.def build/damaged/erg_engine_b0/7_eco_b0.def
+	cp build/erg_engine_b0/7_eco_b0.damaged.gds build/damaged/erg_engine_b0/7_eco_b0.gds
+	! python3 flow/compare_layouts.py build build/damaged erg_engine_b0/7_eco_b0.def erg_engine_b0/7_eco_b0.gds \
+	  > build/damaged/compare.log
+	grep -q "^FAIL: erg_engine_b0/7_eco_b0.def differs" build/damaged/compare.log
+	grep -q "^FAIL: erg_engine_b0/7_eco_b0.gds differs" build/damaged/compare.log
+	python3 flow/compare_layouts.py $(REFERENCE_DIR)/build build $(COMPARED_LAYOUTS) | tee build/compare-1.0.txt
 
 # engine flow for CI
 ci-flow:

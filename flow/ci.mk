@@ -9,10 +9,14 @@ SIGNOFF_OUT = build/signoff
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-# model, bench, coverage and mutants
+# model, lint, bench, coverage and mutants at both levels, the clock-gate
+# faults and the overrun proof
 ci-function: ci-model
+	$(MAKE) test-lint
 	signoff run signoff/houlton_erg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-houlton_erg
-	signoff run signoff/erg_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-erg_engine
+	signoff run signoff/erg_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-erg_engine
+	$(MAKE) gate-mutants
+	$(MAKE) proofs
 
 ci-model:
 	python3 model/test_model.py
