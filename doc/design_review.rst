@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-by working concrete cases through it. A second set of cases (S1 to S4) came
-from a later reading of the plan. Each finding below was shown with a failing
+by working concrete cases through it. A second set of cases (S1 to S6) came
+from a later reading of the plan, and S7 to S10 from a reading of release
+1.0. Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
 
@@ -182,3 +183,47 @@ test or run that covers the case; where that does not exist yet, it says so.
      - ``make b0-layouts``: two nets rerouted, no spare used, base layers
        equal by DEF and GDS, the B0 netlist proved equal to the patched RTL;
        ``b0_move`` and ``b0_resets`` in B0's bench.
+   * - S7
+     - A clock gate held open, an idle bank read or a stage end moved within
+       its slack changes nothing at the pins, so nine such mutants survived
+       and a broken gate would raise the power figure with no run failing.
+     - medium
+     - *HOULTON-ERG interface*, Engine clock enables, gives every gate's and
+       every bank's enabled slot counts and edges per slot. Checks bound into
+       every engine compare them cycle by cycle. The sign-off bench may not
+       reach inside the design, so the checks run in the project's bench.
+     - ``make bench`` and ``make bench-b0`` with the checks on every run;
+       ``make gate-mutants``, in which all nine faults stop the workload.
+       The sign-off's draw still lists them as survivors.
+   * - S8
+     - A restart of a busy engine, a 21st parameter word and an engine
+       node's own ring reset are specified but never driven, because the top
+       cannot make them, and four mutants survived. Specifying them showed
+       that starts 8,288 to 8,385 counts apart corrupt the draining echo
+       with no status bit set.
+     - medium
+     - The interface states each behaviour at the engine's ports, including
+       the 8,386-count minimum spacing, which the top's 9,216 meet. The RTL
+       stays frozen.
+     - The engine bench (``tb/erg_engine_tb.sv``, an extra bench of both
+       engine configurations) kills three; the top's overrun survivor is
+       covered by ``make proofs``, which proves that no engine's overrun
+       event fires at the top.
+   * - S9
+     - The assertion flags in the crossbar and the echo merge had an
+       ``initial`` writer beside their ``always_ff``, which IEEE 1800 does
+       not allow and an integrator's lint would stop on.
+     - low
+     - The flags start from their declarations. The RTL of both levels is
+       linted with every warning fixed or listed with its reason.
+     - ``make test-lint`` in CI; synthesis of both levels gives netlists
+       byte-identical to release 1.0's.
+   * - S10
+     - B0's sign-off bench takes twelve runs, so four runs of the top's
+       bench had run on B0 only by hand, and ``make signoff`` ran no bench
+       of its own.
+     - low
+     - ``make signoff`` runs every bench run of the top and of the engine
+       on A0's and on B0's RTL in both simulators, and fails on any failure.
+     - ``make bench``, ``bench-b0``, ``bench-engine`` and
+       ``bench-engine-b0`` as steps of ``make signoff``.
