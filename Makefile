@@ -411,6 +411,9 @@ $(REFERENCE_DIR)/built:
 	$(MAKE) -C $(REFERENCE_DIR) b0-layouts
 	touch $@
 compare-1.0: $(REFERENCE_DIR)/built
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds
+	$(MAKE) b0-layouts
 	mkdir -p build/damaged/erg_engine_b0
 	cp build/erg_engine_b0/7_eco_b0.damaged.def build/damaged/erg_engine_b0/7_eco_b0.def
 	cp build/erg_engine_b0/7_eco_b0.damaged.gds build/damaged/erg_engine_b0/7_eco_b0.gds
