@@ -185,8 +185,38 @@ named in the first column.
      - +9.3
      - 1.15%
      - 38.2
+   * - ``release_1_1``
+     - erg_engine
+     - SIGNOFF PASS
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 12.0
+   * - ``release_1_1``
+     - houlton_erg
+     - SIGNOFF PASS
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 18.1
+   * - ``release_1_1``
+     - erg_engine_b0
+     - SIGNOFF PASS
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 15.4
+   * - ``release_1_1``
+     - houlton_erg_b0
+     - SIGNOFF PASS
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 19.4
 
-The clean sign-off's whole runs are in the table above; its failed first
+The ``release_1_1`` rows are the recorded runs of release 1.1's clean
+build, whose release runs passed too. The clean sign-off's whole runs are in
+the table above; its failed first
 attempts are in its record.
 
 Rows that say "signed off" or name a sign-off run give sign-off's extracted
