@@ -11,11 +11,16 @@ include flow/lint.mk
 include flow/ci.mk
 
 RTL_FILES ?= rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC = constraints/$(LEVEL)/func.sdc
+# speed grade: empty for the released 1.06 GHz grade, fast for 1.15 GHz
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+SDC_FUNC = constraints/$(LEVEL)/func$(GRADE_SUFFIX).sdc
 SDC_SCAN = constraints/$(LEVEL)/scan.sdc
+GRADE_SETTINGS = $(if $(GRADE),flow/$(LEVEL)$(GRADE_SUFFIX)/settings.tcl)
 
 # level settings
-ENGINE_VIEWS ?= build/erg_engine/views
+ENGINE_DIR ?= build/erg_engine$(GRADE_SUFFIX)
+ENGINE_VIEWS ?= $(ENGINE_DIR)/views
 ifeq ($(LEVEL),houlton_erg)
 # The timer's trigger acceptance keeps its boundary for the B0 change.
 SYNTH_KEEP_MODULES = erg_trigger_accept
@@ -32,7 +37,7 @@ MACRO_LIBS_FF = $(BUILD_DIR)/kit/$(SRAM_NAME)_ff.lib
 MACRO_LIBS_TT = $(BUILD_DIR)/kit/$(SRAM_NAME)_tt.lib
 endif
 KIT_GDS = $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-ENGINE_GDS ?= build/erg_engine/6_final.gds
+ENGINE_GDS ?= $(ENGINE_DIR)/6_final.gds
 ifeq ($(LEVEL),houlton_erg)
 GDS_LIBRARIES = $(ENGINE_GDS) $(KIT_GDS)
 else
@@ -43,7 +48,7 @@ GDS_BLACK_BOXES = $(SRAM_NAME)
 SYNTH_KEEP_MODULES ?=
 SYNTH_BLACKBOXES ?=
 
-export DESIGN_TOP LEVEL BUILD_DIR SYNTH_DIR THREADS RTL_FILES DONT_USE_CELLS SYNTH_EFFORT
+export DESIGN_TOP LEVEL GRADE BUILD_DIR SYNTH_DIR THREADS RTL_FILES DONT_USE_CELLS SYNTH_EFFORT
 export SYNTH_KEEP_MODULES SYNTH_BLACKBOXES TECH_LEF
 export SYNTH_LIBS = $(LIBS_SS) $(SYNTH_MACRO_LIBS)
 export SYNTH_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
@@ -70,9 +75,9 @@ final: $(call stage_db,5_final)
 # engine views and layout for the top
 ifeq ($(LEVEL),houlton_erg)
 $(ENGINE_VIEWS)/%:
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine views
+	$(MAKE) LEVEL=erg_engine GRADE=$(GRADE) BUILD_DIR=$(ENGINE_DIR) views
 $(ENGINE_GDS):
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds
+	$(MAKE) LEVEL=erg_engine GRADE=$(GRADE) BUILD_DIR=$(ENGINE_DIR) gds
 endif
 
 # synthesis
@@ -81,6 +86,8 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_MACRO_LIBS)
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(SYNTH_RUN) > $(LOG_DIR)/0_synth.log 2>&1 || (tail -20 $(LOG_DIR)/0_synth.log; exit 1)
 	grep -h "FLOW-040" $(LOG_DIR)/0_synth.log || true
+	@# A constraint line that synthesis could not run leaves paths untimed.
+	@! grep -h "SDC-002" $(LOG_DIR)/0_synth.log
 
 # SRAM views by corner
 $(BUILD_DIR)/kit/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
@@ -91,12 +98,12 @@ $(BUILD_DIR)/kit/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
 
 # layout stages
 $(call stage_db,1_floorplan): $(NETLIST) $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) flow/stages/1_floorplan.tcl flow/lib.tcl flow/scan.tcl \
-                              flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/houlton_erg/outline.tcl
+                              flow/$(LEVEL)/settings.tcl $(GRADE_SETTINGS) flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/houlton_erg/outline.tcl
 $(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl flow/scan.tcl
 $(call stage_db,3_cts): $(call stage_db,2_place) flow/stages/3_cts.tcl
 $(call stage_db,4_route): $(call stage_db,3_cts) flow/stages/4_route.tcl
 $(call stage_db,5_final): $(call stage_db,4_route) flow/stages/5_final.tcl
-$(BUILD_DIR)/%.odb: flow/$(LEVEL)/settings.tcl flow/lib.tcl
+$(BUILD_DIR)/%.odb: flow/$(LEVEL)/settings.tcl $(GRADE_SETTINGS) flow/lib.tcl
 	mkdir -p $(LOG_DIR)
 	STAGE=$* $(PNR_RUN) flow/stages/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || (tail -30 $(LOG_DIR)/$*.log; exit 1)
 

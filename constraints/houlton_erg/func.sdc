@@ -2,7 +2,12 @@
 source /opt/signoff/sdc.tcl
 
 # core_clk
-set core_period 943
+# A speed grade's constraints set erg_core_period and then read these.
+if {[info exists ::erg_core_period]} {
+  set core_period $::erg_core_period
+} else {
+  set core_period 943
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # ring_clk

@@ -60,11 +60,18 @@ set k1 [expr {8 * $core_margin + 5 * $top_engine_gap + 2 * $top_core_margin}]
 set k2 [expr {$top_aspect * ($top_logic_band + 4 * $core_margin + $top_engine_gap + 2 * $top_core_margin)}]
 set core_width [expr {(-($k1 - $k2) + sqrt(($k1 - $k2) ** 2 + 32.0 * $top_aspect * $core_area)) / 8.0}]
 set core_width [snap $core_width $site_width ceil]
+# A speed grade keeps the released outline, whatever its cells need.
+if {[info exists fixed_core_width]} {
+  set core_width $fixed_core_width
+}
 set bank_channel [expr {$core_width / 4.0 - 2 * $bank_width}]
 if {$bank_channel < $min_bank_channel} {
   error [format "bank channel %.2f um is under %.2f um" $bank_channel $min_bank_channel]
 }
 set core_height [snap [expr {$core_area / $core_width}] $row_height ceil]
+if {[info exists fixed_core_height]} {
+  set core_height $fixed_core_height
+}
 puts [format "width rule: top aspect %.2f, K1 %.2f, K2 %.2f, bank channel %.2f um" $top_aspect $k1 $k2 $bank_channel]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -72,3 +72,8 @@ foreach flavour {L R SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# speed grade
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$::env(LEVEL)_$::env(GRADE)/settings.tcl
+}

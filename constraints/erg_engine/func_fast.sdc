@@ -1,0 +1,4 @@
+# erg_engine_fast, functional mode: the 1.15 GHz grade (ps, fF)
+set ::erg_core_period 870
+source constraints/erg_engine/func.sdc
+unset ::erg_core_period

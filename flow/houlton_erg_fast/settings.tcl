@@ -1,0 +1,1 @@
+# houlton_erg_fast layout settings, over those of houlton_erg
