@@ -206,7 +206,17 @@ check: $(call stage_db,$(CHECK_STAGE))
 check-targets: $(call stage_db,$(CHECK_STAGE))
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_targets.tcl > $(call check_log,targets) 2>&1 \
 	  || (grep -E "^(FAIL|Error)" $(call check_log,targets); exit 1)
-	grep -E "^(utilization|chain|lockup|targets)" $(call check_log,targets)
+	grep -E "^(utilization|chain|lockup|released|targets)" $(call check_log,targets)
+
+# A speed grade's outline and pins must equal the released layout's.
+RELEASED_DEF ?= $(if $(GRADE),build/$(LEVEL)/5_final.def)
+export CHECK_RELEASED_DEF = $(RELEASED_DEF)
+.PHONY: test-released-pins
+test-released-pins: $(call stage_db,$(CHECK_STAGE)) $(RELEASED_DEF)
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_EDIT=tests/cases/flow_moved_pin.tcl \
+	  $(PNR_RUN) flow/check_targets.tcl > $(call check_log,moved_pin) 2>&1
+	grep -q "^FAIL: pin core_clk at .* differs from the released" $(call check_log,moved_pin)
+	grep -h "^FAIL" $(call check_log,moved_pin)
 
 # spare groups
 .PHONY: check-spares

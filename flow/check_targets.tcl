@@ -387,6 +387,93 @@ foreach inst $flops {
   }
 }
 
+# released outline and pins
+# A speed grade drops into the released floorplan, so its die and every pin
+# shape must equal those of the released layout.
+proc def_pin_shapes {path} {
+  set text [read_file $path]
+  if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} {
+    error "no DIEAREA in $path"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "no PINS section in $path"
+  }
+  set shapes [dict create]
+  foreach pin [lrange [split [string map {"\n    - " \x01} $section] \x01] 1 end] {
+    set name [lindex $pin 0]
+    set layer ""
+    set rects {}
+    foreach {-> tag values} [regexp -all -inline {\+ (LAYER \S+|PLACED|FIXED) ([^+;]*)} $pin] {
+      if {[string match LAYER* $tag]} {
+        set layer [lindex $tag 1]
+        lappend rects [list $layer {*}[regexp -all -inline -- {-?\d+} $values]]
+      } else {
+        set origin [regexp -all -inline -- {-?\d+} $values]
+        set orient [lindex $values end]
+        foreach rect $rects {
+          dict lappend shapes $name [def_box $rect $origin $orient]
+        }
+        set rects {}
+      }
+    }
+  }
+  return [list [list $x0 $y0 $x1 $y1] $shapes]
+}
+# DEF shapes are drawn about the pin's origin in its orientation.
+proc def_box {rect origin orient} {
+  lassign $rect layer ax ay bx by
+  lassign $origin x y
+  set corners {}
+  foreach {u v} [list $ax $ay $bx $by] {
+    switch $orient {
+      N  { lappend corners $u $v }
+      S  { lappend corners [expr {-$u}] [expr {-$v}] }
+      W  { lappend corners [expr {-$v}] $u }
+      E  { lappend corners $v [expr {-$u}] }
+      FN { lappend corners [expr {-$u}] $v }
+      FS { lappend corners $u [expr {-$v}] }
+      FW { lappend corners [expr {-$v}] [expr {-$u}] }
+      FE { lappend corners $v $u }
+      default { error "pin orientation $orient" }
+    }
+  }
+  lassign $corners ux uy vx vy
+  return [list $layer [expr {$x + min($ux, $vx)}] [expr {$y + min($uy, $vy)}] \
+    [expr {$x + max($ux, $vx)}] [expr {$y + max($uy, $vy)}]]
+}
+if {[info exists ::env(CHECK_RELEASED_DEF)] && $::env(CHECK_RELEASED_DEF) ne ""} {
+  lassign [def_pin_shapes $::env(CHECK_RELEASED_DEF)] released_die released_shapes
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  if {$die_box ne $released_die} {
+    fail "die $die_box differs from the released die $released_die"
+  }
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![dict exists $released_shapes $name]} {
+      fail "pin $name is not in the released layout"
+      continue
+    }
+    set released [dict get $released_shapes $name]
+    dict unset released_shapes $name
+    if {[lsort $shapes] ne [lsort $released]} {
+      fail "pin $name at [lindex [lsort $shapes] 0] differs from the released [lindex [lsort $released] 0]"
+      continue
+    }
+    incr compared
+  }
+  foreach name [dict keys $released_shapes] {
+    fail "released pin $name is missing"
+  }
+  puts "released: die and $compared pins equal to $::env(CHECK_RELEASED_DEF)"
+}
+
 if {[llength $failures]} {
   puts "targets: [llength $failures] failed on $::env(CHECK_STAGE)"
   exit 1
