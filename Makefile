@@ -218,6 +218,16 @@ test-released-pins: $(call stage_db,$(CHECK_STAGE)) $(RELEASED_DEF)
 	grep -q "^FAIL: pin core_clk at .* differs from the released" $(call check_log,moved_pin)
 	grep -h "^FAIL" $(call check_log,moved_pin)
 
+# worst setup path by class of endpoint, and cells by module
+.PHONY: report-classes cells-by-module
+REPORT_STAGE ?= 2_place
+report-classes: $(call stage_db,$(REPORT_STAGE))
+	REPORT_STAGE=$(REPORT_STAGE) $(PNR_RUN) flow/report_classes.tcl > $(LOG_DIR)/classes.$(REPORT_STAGE).log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/classes.$(REPORT_STAGE).log; exit 1)
+	sed -n '/^class,/,$$p' $(LOG_DIR)/classes.$(REPORT_STAGE).log | tee $(BUILD_DIR)/reports/classes.$(REPORT_STAGE).csv
+cells-by-module: $(NETLIST)
+	python3 flow/cells_by_module.py $(NETLIST) $(CELL_LEFS) $(SRAM_LEF) | tee $(SYNTH_DIR)/cells_by_module.csv
+
 # spare groups
 .PHONY: check-spares
 $(call stage_db,2_place): flow/spares.tcl
@@ -323,15 +333,16 @@ test-lockup-check: $(call stage_db,$(CHECK_STAGE))
 
 # flat timing of the final layouts
 .PHONY: flat-timing signoff
-FLAT_DIR ?= build/flat
+FLAT_DIR ?= build/flat$(GRADE_SUFFIX)
 FLAT_ENGINE_DIR ?= $(patsubst %/views,%,$(ENGINE_VIEWS))
-FLAT_TOP_DIR ?= build/houlton_erg
+FLAT_TOP_DIR ?= build/houlton_erg$(GRADE_SUFFIX)
 FLAT_SDC_DIR ?= constraints/houlton_erg
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	status=0; \
 	for run in func.ss func.ff scan.ss scan.ff; do \
-	  FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_SDC=$(FLAT_SDC_DIR)/$${run%.*}.sdc FLAT_DIR=$(FLAT_DIR) \
+	  sdc=$(FLAT_SDC_DIR)/$${run%.*}.sdc; [ $${run%.*} = func ] && sdc=$(FLAT_SDC_DIR)/func$(GRADE_SUFFIX).sdc; \
+	  FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_SDC=$$sdc FLAT_DIR=$(FLAT_DIR) \
 	  FLAT_ENGINE_DIR=$(FLAT_ENGINE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_MACRO_LIBS="$(SRAM_LIB)" FLAT_MACRO_LEFS="$(SRAM_LEF)" \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
 	  grep -hE "^(FAIL|Error|flat)" $(FLAT_DIR)/$$run.log; \

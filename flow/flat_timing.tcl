@@ -130,6 +130,21 @@ set summary [format "flat %s setup_ws_ps %.1f setup_tns_ps %.1f hold_ws_ps %.1f 
 puts $summary
 set channel [open $report_dir/$run.summary.txt w]
 puts $channel $summary
+
+# paths across the engine edge
+foreach {name side} {into_engines {in_* prm_*} out_of_engines {out_*}} {
+  set pins [get_pins [lmap pattern $side {string cat u_engine*/$pattern}]]
+  set paths [find_timing_paths -path_delay max -through $pins -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no timed path $name"
+    continue
+  }
+  set path [lindex $paths 0]
+  set line [format "flat %s %s_ws_ps %.1f from %s to %s" $run $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $line
+  puts $channel $line
+}
 close $channel
 if {$setup_ws < 0} {
   fail "setup slack [format %.1f $setup_ws] ps in $run"
