@@ -92,7 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/erg_engine/func.sdc"
+      "constraints/erg_engine/func_fast.sdc"
     ]
   },
   "goal": {

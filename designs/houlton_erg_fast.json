@@ -92,7 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/houlton_erg/func.sdc"
+      "constraints/houlton_erg/func_fast.sdc"
     ]
   },
   "goal": {
