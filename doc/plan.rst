@@ -383,3 +383,47 @@ the ports show in functional mode: the lockup latches between the engines'
 chains, and the timer's trigger acceptance as a kept module of its own, so
 that B0's re-arm is a change of metal alone. Revision B0 is a patch in ``eco/`` applied to a copy of the
 frozen RTL, never an edit of ``rtl/``.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The same RTL (A0's function) is built again for ``core_clk`` at 0.870 ns as
+``erg_engine_fast`` and ``houlton_erg_fast``, beside A0 and B0, which do not
+change. Every other limit is A0's: ``ring_clk``, scan shift, the corners,
+OCV, uncertainty, the 330 ps outside the converter ports, the SLVT share,
+spares, layers and drop shares. The grade keeps release 1.0's outlines and
+pin positions, so that a chip can take either grade, and the target check
+compares both with the released DEF.
+
+The budgets follow from the period as before:
+
+=====================================  ==================  ==================
+Item                                   1.06 GHz            1.15 GHz
+=====================================  ==================  ==================
+Logic and wire in one stage at SS      about 780 ps        about 710 ps
+Engine ``in_``, ``prm_``, ``out_``     377 ps              348 ps
+(40% of the period)
+Engine test ports in ``func`` (30%)    282 ps              261 ps
+Capture pin to its first register      585 ps              512 ps
+(period less 330 ps and 28 ps)
+Power at the workload, TT              engine 17.05 mW,    about 18.5 mW and
+                                       top 139.4 mW        151 mW
+One gated bank at a slot's access      about 1.45 mW       about 1.57 mW
+rate (estimate)
+Static drop                            0.23% and 1.15%     about 0.25% and
+                                                           1.25%
+=====================================  ==================  ==================
+
+Power scales with the clock at the same activity. The bank figure is an
+estimate from the SRAM's typical-only view, and at 1.15 GHz it lies above
+the 1.5 mW for each active SRAM that the drop requirement assumes. The drop
+margins stay wide, and sign-off counts the Liberty power at the workload's
+activity.
+
+Before the grade's testbench and outline are locked, a trial synthesis and
+placement at 0.870 ns decides whether the engine still fits the released
+outline within the target check's 53% planned utilization.
+The trial (``runs/grade_trial.rst``) found that synthesis at 0.870 ns adds
+0.9% of area, 1.9% in the multipliers, and that the engine fits the released
+outline at 52.4% planned utilization. Its routed engine passed the sign-off
+checks at +24.2 ps of setup slack, so the grade keeps the released outline.
