@@ -110,6 +110,11 @@ module erg_engine_tb;
     end
   end
 
+  // core cycles that a number of ring periods spans, rounded up
+  function automatic int ring_cycles(input real periods);
+    return int'($ceil(periods * RING_PERIOD_NS / core_period_ns));
+  endfunction
+
   // At a falling edge, cycle is the core cycle whose end the next rising
   // edge samples, and ring_edge is the number of ring edges so far.
   int cycle = 1;
@@ -142,6 +147,12 @@ module erg_engine_tb;
       $display("BENCH FAIL %0d errors in %s", error_count, test_name);
     end
     $finish;
+  endfunction
+
+  // An event that the schedule cannot put where it must be ends the run.
+  function automatic void misplaced(input string text);
+    fail(text);
+    finish_run();
   endfunction
 
   // watchdog
@@ -229,7 +240,7 @@ module erg_engine_tb;
       return;
     end
     if (at <= cycle) begin
-      fail($sformatf("slot planned for cycle %0d is late", at));
+      misplaced($sformatf("slot planned for cycle %0d is late, at cycle %0d", at, cycle));
     end
     plan_cycle[plan_count] = at;
     plan_symbol[plan_count] = symbol;
@@ -265,8 +276,7 @@ module erg_engine_tb;
   always @(negedge core_clk) begin
     int count;
     if (plan_next < plan_count && plan_cycle[plan_next] < cycle) begin
-      fail($sformatf("bench missed the slot of cycle %0d", plan_cycle[plan_next]));
-      plan_next++;
+      misplaced($sformatf("bench missed the slot of cycle %0d", plan_cycle[plan_next]));
     end
     if (plan_next < plan_count && plan_cycle[plan_next] == cycle) begin
       drive_start = cycle;
@@ -348,7 +358,7 @@ module erg_engine_tb;
 
   task automatic wait_cycle(input int at);
     if (cycle > at) begin
-      fail($sformatf("bench is late for cycle %0d", at));
+      misplaced($sformatf("bench is late for cycle %0d by %0d cycles", at, cycle - at));
     end
     while (cycle < at) begin
       @(negedge core_clk);
@@ -514,7 +524,8 @@ module erg_engine_tb;
     @(negedge ring_clk);
     if (start > 0) begin
       if (ring_edge > start - 1) begin
-        fail($sformatf("bench ring frame for edge %0d is late", start));
+        misplaced($sformatf("bench is late for the ring frame of edge %0d: edge %0d has passed, at cycle %0d",
+                            start, ring_edge, cycle));
       end
       while (ring_edge < start - 1) begin
         @(negedge ring_clk);
@@ -616,7 +627,7 @@ module erg_engine_tb;
     logic [63:0] long_frame;
     load_symbol(0, PAIR, "_a", WORDS);
     load_symbol(1, PAIR, "_b", WORDS);
-    watchdog_cycles = 21000;
+    watchdog_cycles = 18900 + ring_cycles(100);
     reset_start();
     first = cycle + 200;
     plan_slot(first, 0, WORDS, 1'b0);
@@ -656,7 +667,7 @@ module erg_engine_tb;
     reset_start();
     first = cycle + 200;
     if (at == RESTART_LOAD) begin
-      watchdog_cycles = 21000;
+      watchdog_cycles = 18900 + ring_cycles(100);
       plan_slot(first, 0, WORDS, 1'b0);
       plan_slot(first + SLOT_LEN, 1, WORDS, 1'b0);
       restart = first + SLOT_LEN + at;
@@ -666,11 +677,12 @@ module erg_engine_tb;
       wait_cycle(first + ECHO_START + 100);
       expect_status(8'h00, "in the first drain");
     end else begin
-      watchdog_cycles = at + 11000;
+      watchdog_cycles = at + 8900 + ring_cycles(100);
       restart = first + at;
       plan_slot(first, 0, WORDS, 1'b0);
       plan_slot(restart, 1, WORDS, 1'b0);
-      if (at > 600) begin
+      // a read before the restart, where its ring time fits
+      if (first + 100 + ring_cycles(8) < restart) begin
         wait_cycle(first + 100);
         expect_status(BUSY, "before the restart");
       end
@@ -697,7 +709,7 @@ module erg_engine_tb;
   task automatic test_words();
     int first;
     load_symbol(0, "tests/cases/engine_extra_word", "", WORDS_MAX);
-    watchdog_cycles = 29000;
+    watchdog_cycles = 26900 + ring_cycles(100);
     reset_start();
     first = cycle + 200;
     plan_slot(first, 0, WORDS_MAX, 1'b1);
@@ -713,7 +725,7 @@ module erg_engine_tb;
     int hop_edge;
     load_symbol(0, PAIR, "_a", WORDS);
     load_symbol(1, PAIR, "_b", WORDS);
-    watchdog_cycles = 11000;
+    watchdog_cycles = 8900 + ring_cycles(100);
     reset_start();
     first = cycle + 100;
     plan_slot(first, 0, WORDS, 1'b0);
@@ -755,7 +767,7 @@ module erg_engine_tb;
     int again;
     load_symbol(0, PAIR, "_a", WORDS);
     load_symbol(1, PAIR, "_b", WORDS);
-    watchdog_cycles = 14000;
+    watchdog_cycles = 11900 + ring_cycles(100);
     reset_start();
     first = cycle + 100;
     plan_slot(first, 0, WORDS, 1'b0);
@@ -782,7 +794,7 @@ module erg_engine_tb;
     int again;
     load_symbol(0, PAIR, "_a", WORDS);
     load_symbol(1, PAIR, "_b", WORDS);
-    watchdog_cycles = 20000;
+    watchdog_cycles = 17900 + ring_cycles(100);
     reset_start();
     first = cycle + 100;
     plan_slot(first, 0, WORDS, 1'b0);
@@ -796,6 +808,10 @@ module erg_engine_tb;
       begin
         while (ring_edge < hop_edge) begin
           @(negedge ring_clk);
+        end
+        if (cycle < first + ECHO_START || cycle + 4 >= first + ECHO_START + SYMBOL_LEN) begin
+          misplaced($sformatf("bench cannot place both resets in the drain from cycle %0d: ring edge %0d falls in cycle %0d",
+                              first + ECHO_START, hop_edge, cycle));
         end
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;

@@ -217,7 +217,7 @@
     int first_boundary = 0;
 
     b0_load_timer_case({"tests/cases/", name});
-    watchdog_cycles = b0_end + 20000;
+    watchdog_cycles = b0_end + 10000 + ring_cycles(500);
     reset_start();
     echo_checking = 1'b0;
     bring_up(1);
@@ -245,7 +245,7 @@
             @(negedge core_clk);
           end
           if (cycle >= at) begin
-            fail($sformatf("bench is late for the trigger at t0 + %0d", b0_value[e][0]));
+            misplaced($sformatf("bench is late for the trigger at t0 + %0d, cycle %0d", b0_value[e][0], at));
           end
           trigger_pulse = at;
         end
@@ -257,6 +257,14 @@
         "ring_reset": begin
           wait_cycle_ahead(at, "ring reset");
           ring_reset_pulse(4);
+
+          // The model has the core see enable again 600 cycles after the
+          // reset, with nothing due before, and the write is placed in ring
+          // time (it acts four edges after its first byte).
+          if (cycle_at(ring_edge_time(ring_release_edge + 11)) + 3 >= at + 600) begin
+            misplaced($sformatf("bench cannot write enable again by cycle %0d: ring edge %0d falls in cycle %0d",
+                                at + 600, ring_release_edge + 11, cycle_at(ring_edge_time(ring_release_edge + 11))));
+          end
           ring_write_at(TOP_HOP, CTRL, 8'h01, ring_release_edge + 7);
           expect_later(TOP_HOP, CTRL, 8'hFF, 8'h01, "CTRL after the ring reset");
           ring_settle();
@@ -385,58 +393,116 @@
     end
   endtask
 
+  // Clears that land 0, 1 and 2 cycles after the last clip event of an
+  // engine, each planned in one of up to three streams. Engine e of a
+  // stream from s has that event at s + SYMBOL_LEN * e + LAST_CLIP.
+  int clear_stream [3] = '{-1, -1, -1};
+  int clear_engine [3];
+  int clear_edge [3];
+
+  // The first start from 'base' whose events in engines 0 to engines - 1
+  // give the most offsets that no stream has yet. Within one stream the
+  // engines' events keep their phases against the ring, so one start may
+  // not reach all three.
+  function automatic int plan_clears(input int base, input int engines, input int stream);
+    int span;
+    int best = base;
+    int best_count = 0;
+    int missing = 0;
+    int count;
+    int w;
+    int engine_for [3];
+    int edge_number [3];
+    int best_engine [3];
+    int best_edge [3];
+    for (int offset = 0; offset < 3; offset++) begin
+      missing += clear_stream[offset] < 0;
+      best_engine[offset] = -1;
+    end
+    span = ring_cycles(3) > 60 ? ring_cycles(3) : 60;
+    for (int candidate = base; candidate < base + span && best_count < missing; candidate++) begin
+      count = 0;
+      for (int offset = 0; offset < 3; offset++) begin
+        engine_for[offset] = -1;
+      end
+      for (int e = 0; e < engines; e++) begin
+        for (int offset = 0; offset < 3; offset++) begin
+          if (clear_stream[offset] >= 0 || engine_for[offset] >= 0) begin
+            continue;
+          end
+          w = edge_for(candidate + SYMBOL_LEN * e + LAST_CLIP, offset);
+          if (w > 0) begin
+            engine_for[offset] = e;
+            edge_number[offset] = w;
+            count++;
+            break;
+          end
+        end
+      end
+      if (count > best_count) begin
+        best = candidate;
+        best_count = count;
+        best_engine = engine_for;
+        best_edge = edge_number;
+      end
+    end
+    for (int offset = 0; offset < 3; offset++) begin
+      if (best_engine[offset] >= 0) begin
+        clear_stream[offset] = stream;
+        clear_engine[offset] = best_engine[offset];
+        clear_edge[offset] = best_edge[offset];
+        $display("b0_clip: stream %0d from cycle %0d, clear at the last clip event +%0d in engine %0d",
+                 stream, best, offset, best_engine[offset]);
+      end
+    end
+    return best;
+  endfunction
+
+  // the offset planned for engine e of a stream, or -1
+  function automatic int clear_offset(input int stream, input int e);
+    for (int offset = 0; offset < 3; offset++) begin
+      if (clear_stream[offset] == stream && clear_engine[offset] == e) begin
+        return offset;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The clear is sent well ahead of its edge, and the read after it shows
+  // where it landed: done is set a cycle after the last event and wins
+  // over a clear in its own cycle, as does the clip flag.
+  function automatic void add_planned_clear(input int start, input int e, input int offset);
+    int w = write_edge(e, clear_edge[offset]);
+    add_op(cycle_at(ring_edge_time(w)) - ring_cycles(10), OP_CLEAR_AT, e, w, 0, 0, "");
+    add_op(start + SYMBOL_LEN * e + LAST_CLIP + 320, OP_READ, e, 0, 8'h0A,
+           {4'd0, offset == 0, 1'b0, offset <= 1, 1'b0},
+           $sformatf("engine %0d STATUS after a clear %0d cycles after the last clip event", e, offset));
+  endfunction
+
+  function automatic bit clears_planned();
+    return clear_stream[0] >= 0 && clear_stream[1] >= 0 && clear_stream[2] >= 0;
+  endfunction
+
   task automatic test_b0_clip();
     int t0;
     int t1;
+    int t2;
     int base;
-    int engine_for [3];
-    int edge_number [3];
-    int engine_offset [8];
-    int w;
     int start;
+    int offset;
     int reset_cycle;
     logic [7:0] value;
 
     load_case("tests/cases/b0_clip", "ring.txt", "", "echo.hex", "");
     $readmemh("tests/cases/b0_clip/clip_flags.hex", b0_clip_flags);
     check_case_clips();
-    watchdog_cycles = 70000;
+    watchdog_cycles = 55000 + ring_cycles(1000);
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
 
-    // Pick t0 so that three engines can take a clear at their last clip
-    // event and one and two cycles after it. The done bit, set one cycle
-    // after the last event and set-wins as well, shows that the three clears
-    // landed where planned.
-    base = cycle + 100;
-    t0 = -1;
-    for (int candidate = base; candidate < base + 60 && t0 < 0; candidate++) begin
-      for (int k = 0; k < 3; k++) begin
-        engine_for[k] = -1;
-      end
-      for (int e = 0; e < 8; e++) begin
-        engine_offset[e] = -1;
-        for (int offset = 0; offset < 3; offset++) begin
-          w = edge_for(candidate + SYMBOL_LEN * e + LAST_CLIP, offset);
-          if (w > 0 && engine_for[offset] < 0) begin
-            engine_for[offset] = e;
-            edge_number[offset] = w;
-            engine_offset[e] = offset;
-            break;
-          end
-        end
-      end
-      if (engine_for[0] >= 0 && engine_for[1] >= 0 && engine_for[2] >= 0) begin
-        t0 = candidate;
-      end
-    end
-    if (t0 < 0) begin
-      fail("bench found no start for the clears at the last clip event");
-      return;
-    end
-    $display("b0_clip: t0 %0d, clears at the last clip event +0, +1, +2 in engines %0d, %0d, %0d",
-             t0, engine_for[0], engine_for[1], engine_for[2]);
+    // rotation 1 takes as many of the three clears as one start allows
+    t0 = plan_clears(cycle + 100, 8, 0);
     stream_begin(t0, 0, CASE_SYMBOLS);
     timer_arm(t0);
 
@@ -444,15 +510,12 @@
     // the last sample sets it again
     for (int e = 0; e < 8; e++) begin
       start = t0 + SYMBOL_LEN * e;
+      offset = clear_offset(0, e);
       add_op(start + PREFIX_END_CLIP + 90, OP_READ, e, 0, 8'h08, 8'h08,
              $sformatf("engine %0d STATUS after sample 127 saturates in %0s", e, e % 2 ? "Q" : "I"));
       add_op(start + PREFIX_END_CLIP + 250, OP_CLEAR, e, 0, 0, 0, "");
-      if (engine_offset[e] >= 0) begin
-        w = edge_number[engine_offset[e]];
-        add_op(cycle_at(ring_edge_time(write_edge(e, w))) - 200, OP_CLEAR_AT, e, write_edge(e, w), 0, 0, "");
-        add_op(start + LAST_CLIP + 320, OP_READ, e, 0, 8'h0A,
-               {4'd0, engine_offset[e] == 0, 1'b0, engine_offset[e] <= 1, 1'b0},
-               $sformatf("engine %0d STATUS after a clear %0d cycles after the last clip event", e, engine_offset[e]));
+      if (offset >= 0) begin
+        add_planned_clear(t0, e, offset);
       end else begin
         add_op(start + LAST_CLIP + 320, OP_READ, e, 0, 8'h0A, 8'h0A,
                $sformatf("engine %0d STATUS after the last sample saturates in %0s", e, e % 2 ? "Q" : "I"));
@@ -478,18 +541,27 @@
     check_engines(8'h0A, 8'h00, "clip well after a core reset");
     wait_loaded("clip reload", value);
 
-    // two saturating symbols, then a ring reset 80 cycles before a symbol
-    // start, so that the timer has stopped before that symbol is dealt
-    t1 = cycle + 100;
+    // Two saturating symbols, which take the clears that rotation 1 left,
+    // then a ring reset 4 ring cycles before the first symbol start after
+    // the reads, so that the timer has stopped before that symbol is dealt.
+    t1 = plan_clears(cycle + 100, 2, 1);
     stream_begin(t1, 16, 2);
     timer_arm(t1);
     for (int e = 0; e < 2; e++) begin
-      add_op(t1 + SYMBOL_LEN * e + LAST_CLIP + 320, OP_READ, e, 0, 8'h0A, 8'h0A,
-             $sformatf("engine %0d STATUS after a saturating drain before the ring reset", e));
+      offset = clear_offset(1, e);
+      if (offset >= 0) begin
+        add_planned_clear(t1, e, offset);
+      end else begin
+        add_op(t1 + SYMBOL_LEN * e + LAST_CLIP + 320, OP_READ, e, 0, 8'h0A, 8'h0A,
+               $sformatf("engine %0d STATUS after a saturating drain before the ring reset", e));
+      end
     end
     run_ops();
     ring_settle();
-    reset_cycle = t1 + 10 * SYMBOL_LEN - 80;
+    reset_cycle = t1 + 10 * SYMBOL_LEN - ring_cycles(4);
+    while (reset_cycle <= cycle) begin
+      reset_cycle += SYMBOL_LEN;
+    end
     wait_cycle_ahead(reset_cycle, "ring reset");
     timer_stop_cycle = reset_cycle;
     ring_reset_pulse(4);
@@ -500,6 +572,28 @@
     wait_deal(deal_at(t1) + 1);
     expect_passed(0, CASE_SYMBOLS - 1, "b0_clip first stream");
     expect_passed(deal_at(t1), deal_at(t1) + 1, "b0_clip after the core reset");
+    if (clears_planned()) begin
+      return;
+    end
+
+    // A third stream, one symbol once engine 0's slot has ended, where the
+    // periods of the two clocks leave a clear that neither stream reaches.
+    ring_write(TOP_HOP, CTRL, 8'h01);
+    ring_settle();
+    base = timer_engine0_start + SLOT_LEN + 100;
+    t2 = plan_clears(base > cycle + 100 ? base : cycle + 100, 1, 2);
+    if (!clears_planned()) begin
+      misplaced("bench found no start for the clears at the last clip event");
+      return;
+    end
+    watchdog_cycles = t2 + ECHO_LATENCY + SYMBOL_LEN + ring_cycles(200);
+    stream_begin(t2, 16, 1);
+    timer_arm(t2);
+    add_planned_clear(t2, 0, clear_offset(2, 0));
+    run_ops();
+    ring_settle();
+    wait_deal(deal_at(t2));
+    expect_passed(deal_at(t2), deal_at(t2), "b0_clip third stream");
   endtask
 
   //--------------------------------------------------------------------

@@ -8,7 +8,7 @@
     int start;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 60000;
+    watchdog_cycles = 40000 + ring_cycles(900);
     reset_start();
     ring_quiet_reset = 1'b1;
 

@@ -116,6 +116,11 @@ module houlton_erg_tb;
     end
   end
 
+  // core cycles that a number of ring periods spans, rounded up
+  function automatic int ring_cycles(input real periods);
+    return int'($ceil(periods * RING_PERIOD_NS / core_period_ns));
+  endfunction
+
   // Both counters step on the rising edge and are read on the falling one.
   // At a falling edge, cycle is the core cycle whose end the next rising
   // edge samples, and ring_edge is the number of ring edges so far.
@@ -149,6 +154,13 @@ module houlton_erg_tb;
       $display("BENCH FAIL %0d errors in %s", error_count, test_name);
     end
     $finish;
+  endfunction
+
+  // An event that the schedule cannot put where it must be ends the run,
+  // since every check after it would judge the wrong case.
+  function automatic void misplaced(input string text);
+    fail(text);
+    finish_run();
   endfunction
 
   // watchdog
@@ -493,7 +505,7 @@ module houlton_erg_tb;
   // stream and timer controls
   function automatic void stream_begin(input int start, input int first, input int symbols);
     if (start <= cycle) begin
-      fail($sformatf("bench stream start %0d is not ahead", start));
+      misplaced($sformatf("bench stream start %0d is not ahead of cycle %0d", start, cycle));
     end
     stream_start = start;
     stream_first = first;
@@ -523,6 +535,9 @@ module houlton_erg_tb;
 
   // wait until the echo of deal d has been judged
   task automatic wait_deal(input int d);
+    if (d < 0) begin
+      misplaced("bench waits for the echo of a symbol that it never dealt");
+    end
     while (deal_count <= d || deal_state[d] == DEAL_OPEN) begin
       @(negedge core_clk);
     end
@@ -565,7 +580,8 @@ module houlton_erg_tb;
     @(negedge ring_clk);
     if (start > 0) begin
       if (ring_edge > start - 1) begin
-        fail($sformatf("bench ring frame for edge %0d is late", start));
+        misplaced($sformatf("bench is late for the ring frame of edge %0d: edge %0d has passed, at cycle %0d",
+                            start, ring_edge, cycle));
       end
       while (ring_edge < start - 1) begin
         @(negedge ring_clk);
@@ -904,6 +920,9 @@ module houlton_erg_tb;
   endtask
 
   function automatic int deal_at(input int at);
+    if (at >= cycle) begin
+      misplaced($sformatf("bench asks for the symbol dealt at cycle %0d before that cycle has passed", at));
+    end
     for (int d = deal_count - 1; d >= 0; d--) begin
       if (deal_cycle[d] == at) begin
         return d;
@@ -940,7 +959,7 @@ module houlton_erg_tb;
   // for a step that must not start late
   task automatic wait_cycle_ahead(input int at, input string step);
     if (cycle >= at) begin
-      fail($sformatf("bench is late for %0s by %0d cycles", step, cycle - at));
+      misplaced($sformatf("bench is late for %0s at cycle %0d by %0d cycles", step, at, cycle - at));
     end
     wait_cycle(at);
   endtask
@@ -963,7 +982,7 @@ module houlton_erg_tb;
     int matched = 0;
 
     load_case("tests/cases/workload", "ring.txt", "", "echo.hex", "");
-    watchdog_cycles = 60000;
+    watchdog_cycles = 42000 + ring_cycles(900);
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
@@ -1006,16 +1025,18 @@ module houlton_erg_tb;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "ring_t2.txt", "echo_t1.hex", "echo_t2.hex");
-    watchdog_cycles = 70000;
+    watchdog_cycles = 50000 + ring_cycles(1000);
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
     start_stream(0, CASE_SYMBOLS, 40, t0);
 
-    // staging writes across one symbol start, then across two, then the rest
-    wait_cycle_ahead(t0 + SYMBOL_LEN + 600, "first staging burst");
+    // Staging writes across one symbol start, then across two, then the
+    // rest. A write takes five ring cycles, so each burst is centred on its
+    // symbol starts by its length in ring time.
+    wait_cycle_ahead(t0 + 2 * SYMBOL_LEN - ring_cycles(5 * 10) / 2, "first staging burst");
     program_lines(2, 0, 9);
-    wait_cycle_ahead(t0 + 3 * SYMBOL_LEN + 400, "second staging burst");
+    wait_cycle_ahead(t0 + 4 * SYMBOL_LEN + SYMBOL_LEN / 2 - ring_cycles(5 * 20) / 2, "second staging burst");
     program_lines(2, 10, 29);
     wait_cycle_ahead(t0 + 6 * SYMBOL_LEN + 200, "third staging burst");
     program_lines(2, 30, table_second_lines - 2);
@@ -1065,11 +1086,13 @@ module houlton_erg_tb;
     expect_later(TOP_HOP, STATUS, 8'h0E, 8'h02, "STATUS after clearing refused");
     ring_settle();
 
-    // the table after release is the accepted one, not the refused one
+    // The table after release is the accepted one, not the refused one. The
+    // core asks the ring for it again, so the first symbol may still be
+    // dealt without a table for some ring cycles.
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
-    table_expect(ECHO_ZERO, ECHO_SECOND, core_release_cycle, 300);
+    table_expect(ECHO_ZERO, ECHO_SECOND, core_release_cycle, ring_cycles(14));
     start_stream(0, 2, 1, t1);
     wait_loaded("update after the refused commit", value);
     wait_deal(deal_at(t1) + 1);
@@ -1095,7 +1118,7 @@ module houlton_erg_tb;
     if (clipped == 0) begin
       fail("clip case saturates in none of the checked symbols");
     end
-    watchdog_cycles = 40000;
+    watchdog_cycles = 22000 + ring_cycles(900);
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
@@ -1136,7 +1159,7 @@ module houlton_erg_tb;
     if (cap_word[3 * SYMBOL_LEN + PREFIX_LEN][32] !== 1'b0) begin
       fail("gap case has no gap on data sample 0 of symbol 3");
     end
-    watchdog_cycles = 40000;
+    watchdog_cycles = 22000 + ring_cycles(900);
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
@@ -1153,7 +1176,7 @@ module houlton_erg_tb;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "ring_t2.txt", "echo_t1.hex", "echo_t2.hex");
-    watchdog_cycles = 50000;
+    watchdog_cycles = 38000 + ring_cycles(600);
     reset_start();
     bring_up(1);
     table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
@@ -1167,9 +1190,9 @@ module houlton_erg_tb;
     expect_later(1, ENGINE_STATUS, 8'h0F, 8'h03, "engine 0 STATUS before the core reset");
 
     // Engine 2 is in a target pass at the reset, and a SCRATCH write and
-    // read are in the ring.
+    // read are in the ring. The write goes out seven ring cycles ahead.
     reset_cycle = t0 + SLOT_LEN + 2 * SYMBOL_LEN + 4000;
-    wait_cycle_ahead(reset_cycle - 150, "ring traffic across the core reset");
+    wait_cycle_ahead(reset_cycle - ring_cycles(7), "ring traffic across the core reset");
     fork
       begin
         ring_write(4, ENGINE_SCRATCH, 8'h5C);
@@ -1181,7 +1204,7 @@ module houlton_erg_tb;
 
         // a trigger at edge 2 after the release is accepted
         stream_begin(reset_cycle + 9, 0, 8);
-        table_expect(ECHO_ZERO, ECHO_FIRST, reset_cycle + 9, 600);
+        table_expect(ECHO_ZERO, ECHO_FIRST, reset_cycle + 9, ring_cycles(28));
         core_reset_pulse(8);
         timer_arm(reset_cycle + 9);
       end
@@ -1209,7 +1232,7 @@ module houlton_erg_tb;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 45000;
+    watchdog_cycles = 26000 + ring_cycles(900);
     reset_start();
 
     // leave STATUS.refused set: a core in reset holds the transfer pending
@@ -1235,10 +1258,10 @@ module houlton_erg_tb;
     wait_cycle(t0 + 10900);
     expect_later(2, ENGINE_STATUS, 8'h0E, 8'h02, "engine 1 STATUS before the ring reset");
 
-    // Reset in mid-packet, 80 cycles before the next symbol start, so the
-    // timer must have stopped by then.
-    reset_cycle = t0 + 10 * SYMBOL_LEN - 80;
-    wait_cycle_ahead(reset_cycle - 60, "packet before the ring reset");
+    // Reset in mid-packet, 4 ring cycles before the next symbol start, so
+    // the timer must have stopped by then.
+    reset_cycle = t0 + 10 * SYMBOL_LEN - ring_cycles(4);
+    wait_cycle_ahead(reset_cycle - ring_cycles(3), "packet before the ring reset");
     fork
       ring_frame(packet(5, 1'b1, ENGINE_SCRATCH, 8'h77), 4, KIND_PACKET, 0, index);
       begin
@@ -1285,7 +1308,7 @@ module houlton_erg_tb;
     int index;
 
     load_case("tests/cases/workload", "ring.txt", "", "echo.hex", "");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 22000 + ring_cycles(900);
 
     // no reset at first, random inputs
     core_rst_n = 1'b1;
@@ -1294,7 +1317,7 @@ module houlton_erg_tb;
     capture_random = 1'b1;
     fork
       repeat (quiet) @(negedge core_clk);
-      repeat (quiet / 21) begin
+      repeat (int'(quiet * core_period_ns / RING_PERIOD_NS)) begin
         @(negedge ring_clk);
         ring_rx_frame = 1'($urandom);
         ring_rx_data = 8'($urandom);
@@ -1334,7 +1357,7 @@ module houlton_erg_tb;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 60000;
+    watchdog_cycles = 32000 + ring_cycles(1400);
     reset_start();
 
     // SCRATCH of every node, and addresses with nothing behind them
@@ -1415,7 +1438,9 @@ module houlton_erg_tb;
     end
     check_engines(8'h0C, 8'h00, "after the clears");
 
-    // old echoes at their old times, the new alignment from engine 0's slot end
+    // Old echoes at their old times, the new alignment from engine 0's slot
+    // end. The ring traffic above may end before the last symbol is dealt.
+    wait_cycle(t1 + 8 * SYMBOL_LEN + 1);
     wait_deal(deal_at(t1 + 8 * SYMBOL_LEN));
     expect_passed(0, deal_at(t1 + 8 * SYMBOL_LEN), "status");
     if (deal_at(t1 + 7 * SYMBOL_LEN) != 9) begin
@@ -1435,7 +1460,7 @@ module houlton_erg_tb;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 22000 + ring_cycles(900);
     reset_start();
 
     // a packet at edge 6 is not served
@@ -1460,7 +1485,7 @@ module houlton_erg_tb;
     reset_cycle = cycle;
     trigger_pulse = reset_cycle + 8;
     stream_begin(reset_cycle + 9, 0, 3);
-    table_expect(ECHO_ZERO, ECHO_FIRST, reset_cycle + 9, 600);
+    table_expect(ECHO_ZERO, ECHO_FIRST, reset_cycle + 9, ring_cycles(28));
     core_reset_pulse(8);
     timer_arm(reset_cycle + 9);
     t1 = reset_cycle + 9;
@@ -1475,7 +1500,7 @@ module houlton_erg_tb;
     int start;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 22000 + ring_cycles(900);
     reset_start();
 
     // frames that end early at every engine node
@@ -1569,7 +1594,7 @@ module houlton_erg_tb;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 400000;
+    watchdog_cycles = 150000 + ring_cycles(8000);
     reset_start();
     bring_up(1);
 
@@ -1639,14 +1664,22 @@ module houlton_erg_tb;
     int reset_at;
     int offset;
     int mixed;
+    int writes;
+    int staged;
+    int reset_lead;
+    int commit_lead;
     bit staging_on = 1'b1;
     logic [7:0] value;
 
     load_case("tests/cases/update", "ring_t1.txt", "", "echo_t1.hex", "");
-    watchdog_cycles = 400000;
+    watchdog_cycles = 120000 + ring_cycles(5000);
     reset_start();
     bring_up(1);
     rotation_start[0] = cycle + 40;
+
+    // The reset comes early enough for the timer to stop before the
+    // rotation's ninth symbol.
+    reset_lead = ring_cycles(5) > 130 ? ring_cycles(5) : 130;
 
     for (int i = 0; i <= count; i++) begin
 
@@ -1657,34 +1690,54 @@ module houlton_erg_tb;
         possible = outcome[i - 1] == (ECHO_FIRST | ECHO_ZERO) ? possible | committed[i - 1]
                                                               : outcome[i - 1];
         rotation_start[i] = rotation_start[i - 1] + SLOT_LEN + 400;
-        if (rotation_start[i] < cycle + 30) begin
-          rotation_start[i] = cycle + 30;
+      end
+      offset = low + step * i;
+
+      // The other table is staged from here, as staging is zero after a
+      // ring reset. At five ring cycles a write the staging can outlast a
+      // slot at a short core period, so the rotation starts late enough for
+      // the STATUS read and its return (16 ring cycles) and the commit's
+      // first free edge (9 more) to come after the staging.
+      next = possible == ECHO_FIRST ? ECHO_ZERO : ECHO_FIRST;
+      writes = next == ECHO_FIRST ? table_first_lines - 1 : (staging_on ? 4 : 0);
+      if (i < count) begin
+        staged = cycle + ring_cycles(5 * writes + 1);
+        commit_lead = offset > 0 ? offset : 0;
+        if (rotation_start[i] < staged + ring_cycles(16 + 9) + commit_lead - (SLOT_LEN - reset_lead)) begin
+          rotation_start[i] = staged + ring_cycles(16 + 9) + commit_lead - (SLOT_LEN - reset_lead);
         end
+      end
+      if (rotation_start[i] < cycle + 30) begin
+        rotation_start[i] = cycle + 30;
       end
       table_expect(possible, possible, 0, 0);
       stream_begin(rotation_start[i], (8 * i) % CASE_SYMBOLS, i == count ? 1 : 8);
       timer_arm(rotation_start[i]);
-      wait_cycle(rotation_start[i] + 1);
-      rotation_deal[i] = deal_at(rotation_start[i]);
       if (i == count) begin
+        wait_cycle(rotation_start[i] + 1);
+        rotation_deal[i] = deal_at(rotation_start[i]);
         break;
       end
-
-      // stage the other table: staging is zero after a ring reset
-      next = possible == ECHO_FIRST ? ECHO_ZERO : ECHO_FIRST;
       committed[i] = next;
       if (next == ECHO_ZERO && staging_on) begin
         stage_enables(1'b0);
       end else if (next == ECHO_FIRST) begin
         program_lines(1, 0, table_first_lines - 2);
       end
+      wait_cycle(rotation_start[i] + 1);
+      rotation_deal[i] = deal_at(rotation_start[i]);
       expect_later(TOP_HOP, STATUS, 8'h0F, 8'h05, "STATUS before the commit of the sweep");
       ring_settle();
 
-      // commit at ring edge start + 4, the reset 'offset' cycles from it
-      offset = low + step * i;
-      reset_at = rotation_start[i] + SLOT_LEN - 130;
+      // Commit at ring edge start + 4 and reset 'offset' cycles from it, in
+      // the last ring period before the target.
+      reset_at = rotation_start[i] + SLOT_LEN - reset_lead;
       start = ring_edge + 3;
+      if (cycle_at(ring_edge_time(start + 4)) + offset > reset_at) begin
+        misplaced($sformatf("bench cannot place the ring reset of the sweep at offset %0d by cycle %0d, %0d cycles before the ninth symbol of the rotation from cycle %0d: the first free commit edge %0d puts it at cycle %0d",
+                            offset, reset_at, reset_lead, rotation_start[i], start + 4,
+                            cycle_at(ring_edge_time(start + 4)) + offset));
+      end
       while (cycle_at(ring_edge_time(start + 5)) + offset <= reset_at) begin
         start++;
       end
@@ -1702,6 +1755,10 @@ module houlton_erg_tb;
       // A commit that reached the ring before any node was in reset takes
       // effect; one that came while engine nodes were in reset must not.
       first = ring_reset_first;
+      if (start >= first + 2 && !packet_dropped[index % PACKETS_MAX]) begin
+        misplaced($sformatf("bench sent the commit of the sweep at edge %0d, after the ring reset from edge %0d had ended",
+                            start, first));
+      end
       if (start >= first + 2) begin
         outcome[i] = possible;
       end else if (first >= start + 5) begin
@@ -1710,8 +1767,11 @@ module houlton_erg_tb;
         outcome[i] = possible | next;
       end
 
-      // enable again in the first accepted cycle
-      ring_frame(packet(TOP_HOP, 1'b1, CTRL, 8'h01), 4, KIND_PACKET, ring_release_edge + 7, index);
+      // Enable again in the first accepted cycle. At a long core period a
+      // commit that follows the reset by many cycles is still being sent
+      // then, so the write waits for it.
+      ring_frame(packet(TOP_HOP, 1'b1, CTRL, 8'h01), 4, KIND_PACKET,
+                 ring_release_edge + 7 > ring_edge + 2 ? ring_release_edge + 7 : ring_edge + 2, index);
       expect_later(TOP_HOP, STATUS, 8'h0F, 8'h04, "STATUS after the ring reset of the sweep");
       expect_later(TOP_HOP, CTRL, 8'hFF, 8'h01, "CTRL after the ring reset of the sweep");
       $display("transfer sweep: ring reset at offset %0d (commit at edge %0d, reset from edge %0d), allowed %0s",
