@@ -4,6 +4,7 @@
 bench_default_goal := $(.DEFAULT_GOAL)
 
 BENCH_DIR ?= build/bench
+BENCH_LOG_DIR ?= $(BENCH_DIR)
 BENCH_TOP = houlton_erg_tb
 BENCH_SOURCES = tb/houlton_erg_tb.sv
 # The clock-enable checks are bound inside the engine, which the sign-off
@@ -33,11 +34,11 @@ BENCH_VERILATOR = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 # simulator's. A failing run listed in signoff/pending under
 # $(4):$(3):RUN is reported and does not stop make.
 define bench_loop
-	@mkdir -p $(BENCH_DIR)/$(1); \
+	@mkdir -p $(BENCH_LOG_DIR)/$(1); \
 	status=0; total=0; \
 	for run in $(5); do \
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
-	  log=$(BENCH_DIR)/$(1)/$$(echo $$run | tr '=,' '-_').log; \
+	  log=$(BENCH_LOG_DIR)/$(1)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
 	  $(2) $$plusargs > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'); \
@@ -116,14 +117,22 @@ B0_ENGINE_BENCH_VERILATOR = $(BENCH_DIR)/engine_b0/verilator/$(ENGINE_BENCH_TOP)
 B0_ENGINE_BENCH_SIM = poppy sim -f $(B0_ENGINE_BENCH_FILE_LIST) -D REVISION_B0 --top $(ENGINE_BENCH_TOP) --seed $(BENCH_SEED) \
                       --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/engine_b0/sim-cache
 
-.PHONY: bench-engine bench-engine-b0
+.PHONY: bench-engine bench-engine-b0 bench-engine-verilator bench-engine-sim bench-engine-b0-verilator bench-engine-b0-sim
 
-bench-engine: $(ENGINE_BENCH_VERILATOR)
+bench-engine: bench-engine-verilator bench-engine-sim
+
+bench-engine-b0: bench-engine-b0-verilator bench-engine-b0-sim
+
+bench-engine-verilator: $(ENGINE_BENCH_VERILATOR)
 	$(call bench_loop,engine/verilator,$(ENGINE_BENCH_VERILATOR),bench,erg_engine,$(ENGINE_BENCH_RUNS))
+
+bench-engine-sim:
 	$(call bench_loop,engine/sim,$(ENGINE_BENCH_SIM) $(ENGINE_BENCH_SOURCES),sim,erg_engine,$(ENGINE_BENCH_RUNS))
 
-bench-engine-b0: $(B0_ENGINE_BENCH_VERILATOR)
+bench-engine-b0-verilator: $(B0_ENGINE_BENCH_VERILATOR)
 	$(call bench_loop,engine_b0/verilator,$(B0_ENGINE_BENCH_VERILATOR),bench,erg_engine_b0,$(ENGINE_BENCH_RUNS))
+
+bench-engine-b0-sim: $(B0_ENGINE_BENCH_FILE_LIST)
 	$(call bench_loop,engine_b0/sim,$(B0_ENGINE_BENCH_SIM) $(ENGINE_BENCH_SOURCES),sim,erg_engine_b0,$(ENGINE_BENCH_RUNS))
 
 $(ENGINE_BENCH_VERILATOR): $(ENGINE_BENCH_SOURCES) $(ENGINE_BENCH_FILE_LIST) $(shell grep '^rtl/' $(ENGINE_BENCH_FILE_LIST))
@@ -172,6 +181,81 @@ gate-mutants:
 	  fi; \
 	done; \
 	exit $$status
+
+# Every run of both revisions and of the engine bench at each core period,
+# in both simulators. The builds are shared, as the period is a run option.
+# Each period keeps its logs and summaries in a folder of its own. The eight
+# targets run side by side, each taking the periods in turn, so that no two
+# runs of the simulator share a compile cache at once.
+BENCH_PERIODS ?= 0.943 0.870
+BENCH_PERIOD_JOBS ?= 8
+BENCH_PERIOD_TARGETS = bench-verilator bench-sim bench-b0-verilator bench-b0-sim \
+                       bench-engine-verilator bench-engine-sim bench-engine-b0-verilator bench-engine-b0-sim
+BENCH_PERIOD_STEPS = $(addprefix bench-periods-,$(BENCH_PERIOD_TARGETS))
+
+.PHONY: bench-periods $(BENCH_PERIOD_STEPS)
+
+bench-periods: $(BENCH_VERILATOR) $(B0_BENCH_VERILATOR) $(B0_BENCH_FILE_LIST) $(ENGINE_BENCH_VERILATOR) \
+               $(B0_ENGINE_BENCH_VERILATOR) $(B0_ENGINE_BENCH_FILE_LIST)
+	@rm -rf $(addprefix $(BENCH_DIR)/period-,$(BENCH_PERIODS)); \
+	status=0; $(MAKE) --no-print-directory -j $(BENCH_PERIOD_JOBS) $(BENCH_PERIOD_STEPS) || status=1; \
+	summary=$(BENCH_DIR)/bench-periods.txt; : > $$summary; \
+	for period in $(BENCH_PERIODS); do \
+	  for target in $(BENCH_PERIOD_TARGETS); do \
+	    folder=$(BENCH_DIR)/period-$$period; \
+	    echo "$$target, core_clk $$period ns"; grep -v '^make' $$folder/$$target.txt; \
+	    cat $$folder/$$target.verdict >> $$summary || { echo "$$target $$period ns: no verdict" >> $$summary; status=1; }; \
+	  done; \
+	done; \
+	echo; cat $$summary; \
+	exit $$status
+
+$(BENCH_PERIOD_STEPS): bench-periods-%:
+	@status=0; \
+	for period in $(BENCH_PERIODS); do \
+	  folder=$(BENCH_DIR)/period-$$period; mkdir -p $$folder; \
+	  if $(MAKE) --no-print-directory BENCH_PERIOD_NS=$$period BENCH_LOG_DIR=$$folder $* \
+	       > $$folder/$*.txt 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-28s %6s ns  %-4s  %3d runs, %3d failed\n' $* $$period $$verdict \
+	    $$(grep -c '^test=.* s  ' $$folder/$*.txt) $$(grep -c ' s  fail' $$folder/$*.txt) > $$folder/$*.verdict; \
+	done; \
+	exit $$status
+
+# B0's engine draw keeps a ring-node fault that only the top's engine_nodes
+# run shows: in_frame stuck at 1 where the node picks the data byte. The
+# fault goes into a copy of the B0 RTL, and the run must fail on it with
+# the SCRATCH check of the short frames.
+NODE_FAULT_DIR = $(BENCH_DIR)/b0_node_fault
+NODE_FAULT_EDIT ?= s/assign at_data = in_frame \&\& position/assign at_data = 1'b1 \&\& position/
+NODE_FAULT_MESSAGE = BENCH FAIL .*: SCRATCH after frames of one to three bytes of node [0-9]* reads
+
+# The Makefile takes every b0- goal for a layout step and wants a build
+# folder other than A0's for it. This one builds no layout.
+ifneq ($(filter b0-node-fault,$(MAKECMDGOALS)),)
+BUILD_DIR := $(NODE_FAULT_DIR)/build
+endif
+
+.PHONY: b0-node-fault
+
+b0-node-fault: $(B0_RTL_DIR)/applied $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_FILE_LIST)
+	rm -rf $(NODE_FAULT_DIR) && mkdir -p $(NODE_FAULT_DIR)
+	cp -r $(B0_RTL_DIR)/rtl $(NODE_FAULT_DIR)/
+	sed -i "$(NODE_FAULT_EDIT)" $(NODE_FAULT_DIR)/rtl/erg_ring_node.sv
+	@diff $(B0_RTL_DIR)/rtl/erg_ring_node.sv $(NODE_FAULT_DIR)/rtl/erg_ring_node.sv; \
+	[ $$(diff -r $(B0_RTL_DIR)/rtl $(NODE_FAULT_DIR)/rtl | grep -c '^>') -eq 1 ] \
+	  || { echo "FAIL: the copy does not differ from the B0 RTL in exactly one line"; exit 1; }
+	sed 's#^rtl/#$(NODE_FAULT_DIR)/rtl/#' $(BENCH_FILE_LIST) > $(NODE_FAULT_DIR)/files.f
+	@log=$(NODE_FAULT_DIR)/engine_nodes.log; \
+	poppy sim -f $(NODE_FAULT_DIR)/files.f -D REVISION_B0 $(BENCH_SOURCES) $(BENCH_CHECKS) --top $(BENCH_TOP) \
+	  --seed $(BENCH_SEED) --threads $(BENCH_SIM_THREADS) --cache $(NODE_FAULT_DIR)/sim-cache \
+	  +test=engine_nodes +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	echo "engine_nodes on the faulty copy: exit $$?, $$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines"; \
+	if grep -q "$(NODE_FAULT_MESSAGE)" $$log \
+	   && [ "$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  grep -m 1 "$(NODE_FAULT_MESSAGE)" $$log | sed 's/^/caught: /'; \
+	else \
+	  echo "FAIL: engine_nodes does not stop on the ring-node fault"; exit 1; \
+	fi
 
 .DEFAULT_GOAL := $(bench_default_goal)
 
