@@ -384,6 +384,8 @@ signoff:
 	$(call signoff_step,bench A0,$(MAKE) bench); \
 	$(call signoff_step,bench B0,$(MAKE) bench-b0); \
 	$(call signoff_step,engine bench A0 and B0,$(MAKE) bench-engine bench-engine-b0); \
+	$(call signoff_step,bench at 0.943 and 0.870 ns,$(MAKE) bench-periods); \
+	$(call signoff_step,B0 ring-node fault,$(MAKE) b0-node-fault); \
 	$(call signoff_step,clock-gate faults,$(MAKE) gate-mutants); \
 	$(call signoff_step,overrun proof,$(MAKE) proofs); \
 	$(call signoff_step,lint,$(MAKE) test-lint); \
