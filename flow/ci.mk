@@ -17,6 +17,7 @@ ci-function: ci-model
 	signoff run signoff/erg_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-erg_engine
 	$(MAKE) gate-mutants
 	$(MAKE) proofs
+	$(MAKE) ci-fast-function
 
 ci-model:
 	python3 model/test_model.py
@@ -27,6 +28,21 @@ ci-layout: ci-flow
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine VIEW_STAGE=2_place views
 	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=2_place place check-targets test-lockup-check
 	$(MAKE) ci-early
+	$(MAKE) ci-fast-layout
+
+# the 1.15 GHz grade: lock, design and bench of both levels, and the
+# engine through placement with its early constraint run
+.PHONY: ci-fast-function ci-fast-layout
+ci-fast-function:
+	signoff run signoff/houlton_erg_fast.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-houlton_erg_fast
+	signoff run signoff/erg_engine_fast.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-erg_engine_fast
+
+# CI places A0 without routing it, and the pins and die of its placed
+# layout are those of the routed one.
+ci-fast-layout:
+	$(MAKE) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast RELEASED_DEF=build/erg_engine/2_place.def \
+	  place check-targets test-released-pins
+	signoff run signoff/erg_engine_fast.toml --early build/erg_engine_fast/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine_fast
 
 ci-early:
 	signoff run signoff/erg_engine.toml --early build/erg_engine/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine
