@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second set of cases (S1 to S6) came
-from a later reading of the plan, and S7 to S10 from a reading of release
-1.0. Each finding below was shown with a failing
+from a later reading of the plan, S7 to S10 from a reading of release
+1.0, and G1 to G5 from the plan of the 1.15 GHz grade. Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
 
@@ -227,3 +227,50 @@ test or run that covers the case; where that does not exist yet, it says so.
        on A0's and on B0's RTL in both simulators, and fails on any failure.
      - ``make bench``, ``bench-b0``, ``bench-engine`` and
        ``bench-engine-b0`` as steps of ``make signoff``.
+   * - G1
+     - The released engine holds its cells at 51.9% planned utilization and
+       the target check fails above 53%, so the released outline takes about
+       3% more synthesized area. Faster multipliers on 70% of the cells
+       could add 10% (54.3%, or a die of about 18,200 um2).
+     - high
+     - The grade's outline is decided from a trial synthesis and placement
+       at 0.870 ns before it is locked.
+     - ``runs/grade_trial.rst``: 0.9% more area, 52.4% planned, placed at
+       +27.2 ps (est.) and signed off at +24.2 ps in the released outline.
+   * - G2
+     - The testbench failed at 0.870 ns: ``transfer_sweep +reset=ring``
+       stages a table over the ring (about 394 ring cycles) and expects the
+       timer aligned in a window set in core cycles, and B0's ``b0_clip``
+       finds no start for its clears.
+     - high
+     - Each run's schedule follows both clocks, every check is kept, and a
+       run that cannot place an event fails at once.
+     - ``make bench-periods`` (every top, B0 and engine run at 0.943 and
+       0.870 ns in both simulators) in ``make signoff``;
+       ``runs/grade_bench.rst``.
+   * - G3
+     - At 0.870 ns the engine's +28.7 ps was expected to become about
+       -44 ps, and flat timing (+22.8 ps) about -50 ps, so an engine that
+       just passes alone could fail flat.
+     - medium
+     - The figures are corrected from the trial, and flat timing reports the
+       paths across the engine edge.
+     - ``make flat-timing GRADE=fast``: +151.1 ps into and +155.8 ps out of
+       the engines; it fails on the core reset wire (-20.0 ps) and the
+       top's Doppler path (-2.7 ps), which closure must fix.
+   * - G4
+     - The die-area goal caps the area only, so a 125 x 140 um engine meets
+       it and no longer fits the top's floorplan.
+     - medium
+     - The target check compares a grade's die and pin shapes with the
+       released DEF.
+     - ``make check-targets GRADE=fast`` and ``make test-released-pins``
+       (a pin moved one track fails), both in CI.
+   * - G5
+     - A gated bank draws about 1.57 mW at 1.15 GHz, above the 1.5 mW for
+       each active SRAM that the drop requirement assumes.
+     - low
+     - The figure is stated in the plan and marked as an estimate; sign-off
+       counts the Liberty power at the workload.
+     - ``runs/grade_trial.rst``: the engine's sign-off run gave 18.20 mW and
+       a 0.27% drop.

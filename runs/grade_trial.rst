@@ -5,7 +5,7 @@ The trial built the grade's engine (``make LEVEL=erg_engine GRADE=fast
 BUILD_DIR=build/erg_engine_fast``) at ``core_clk`` = 0.870 ns in release
 1.0's outline, with the same scan flops, clock gates, spares, 5% OCV and
 28 ps of uncertainty as A0, at commit ``3887940``. Placement came close, so
-we went on through the tree and the router, then placed and routed the top
+the trial went on through the tree and the router, then placed and routed the top
 on the grade's engine abstract. Every run used eight threads.
 
 Synthesis

@@ -146,6 +146,42 @@ named in the first column.
      -
      - 0
      - no cell
+   * - ``grade_trial``
+     - erg_engine_fast
+     - placement
+     - +27.2 est.
+     - 0
+     - -5.8 est. (before the tree)
+     - 18 gcell edges, 20 tracks over adjusted capacity (global route)
+     - not routed
+     - 32,904, 7,703
+   * - ``grade_trial``
+     - erg_engine_fast
+     - routed, extracted
+     - +15.7
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 
+   * - ``grade_trial``
+     - houlton_erg_fast
+     - placement
+     - -231.9 est. at the scan hand-overs (ideal clocks)
+     - -1,499
+     - 
+     - 
+     - not routed
+     - 7,352 own cells
+   * - ``grade_trial``
+     - houlton_erg_fast
+     - routed, extracted
+     - -2.7 (Doppler accumulator)
+     - -2.7
+     - +8.8
+     - 
+     - 0
+     - 
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +249,34 @@ named in the first column.
      - +9.3
      - 1.15%
      - 19.4
+   * - ``grade_trial``
+     - erg_engine_fast
+     - SIGNOFF FAIL: record only (no row for a configuration not yet recorded), 28 checks passed
+     - +24.2
+     - +5.1
+     - 0.27%
+     - 14.6
+   * - ``grade_bench``
+     - houlton_erg_fast
+     - before the fix (issue's run on ``24fd9f6``): bench 15 of 16, ``transfer_sweep +reset=ring`` failed
+     - not run
+     - not run
+     - not run
+     - 
+   * - ``grade_bench``
+     - houlton_erg_fast
+     - SIGNOFF PARTIAL (``--only lock,design,bench``): 3 checks passed, bench 16 of 16
+     - not run
+     - not run
+     - not run
+     - 0.9
+   * - ``grade_bench``
+     - erg_engine_fast
+     - SIGNOFF PARTIAL (``--only lock,design,bench``): 3 checks passed, bench 16 of 16
+     - not run
+     - not run
+     - not run
+     - 1.0
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
