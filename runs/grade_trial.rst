@@ -100,9 +100,8 @@ recorded::
     SIGNOFF FAIL erg_engine_fast (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 So the engine meets 0.870 ns at SS by +24.2 ps and hold at FF by +5.1 ps,
-draws 18.20 mW at the workload and drops 0.27% statically. Its bench ran
-on the testbench as it stood during the work on both periods
-(``runs/grade_bench.rst``). The project's spare check fails on the grade:
+draws 18.20 mW at the workload and drops 0.27% statically. The bench at
+both periods, fixed after this trial, is in ``runs/grade_bench.rst``. The project's spare check fails on the grade:
 the two status spares that B0's clip flag needs lie 39.5 to 49.3 um from
 the status and drain nets, against a reach of 25 um, because the first
 placement spreads those nets 42.5 um apart (A0: 8.6 um). The grade is A0's
