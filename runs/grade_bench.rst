@@ -147,3 +147,40 @@ passed. Its own checks were seen to fail once each: on an edit that
 changes nothing (``FAIL: the copy does not differ from the B0 RTL in
 exactly one line``) and on one that changes a comment (``FAIL:
 engine_nodes does not stop on the ring-node fault``).
+
+Whole sign-off on a clean clone
+-------------------------------
+
+``make signoff`` on a clean clone of commit ``405d455`` with an empty
+``HOME`` passed all 22 steps in 90 minutes, the two new ones included
+(excerpt of ``build/signoff-summary.txt``)::
+
+    bench A0: pass, 107 s
+    bench B0: pass, 152 s
+    engine bench A0 and B0: pass, 88 s
+    bench at 0.943 and 0.870 ns: pass, 71 s
+    B0 ring-node fault: pass, 2 s
+    flat timing: pass, 37 s
+    sign-off erg_engine: pass, 775 s
+    sign-off houlton_erg: pass, 1240 s
+    sign-off erg_engine B0: pass, 971 s
+    sign-off houlton_erg B0: pass, 1086 s
+
+    SIGNOFF PASS erg_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS houlton_erg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS erg_engine_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS houlton_erg_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its figures equal release 1.1's: engine setup +28.7 ps, hold +9.0 ps,
+17.05 mW; top setup 0.0 ps at the lockup latches, hold +9.3 ps, 139.4 mW.
+The lock check reads "not applicable" in a clone that stands outside the
+project's folder, as it does for CI. This run did not use ``--record``,
+so it writes no record row. In the working checkout, ``make compare-1.0``
+found all eight DEF and GDS files equal to those of a clean build of
+release 1.0 (``layouts: 8 of 8 files equal``). That checkout held commit
+``6ec9797`` with the changes of ``d13580a`` to ``53e23df`` (bench,
+simulator rules, ``make signoff`` steps) not yet committed; none of them
+is an input of a layout.
+
+``.ci/run`` on a clean clone of ``405d455`` with an empty ``HOME`` passed
+in 790 s (13.2 minutes), on seven cores beside that sign-off.
