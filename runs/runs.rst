@@ -277,6 +277,34 @@ named in the first column.
      - not run
      - not run
      - 1.0
+   * - ``grade_bench``
+     - erg_engine
+     - SIGNOFF PASS (clean ``make signoff`` of ``405d455``)
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 12.9
+   * - ``grade_bench``
+     - houlton_erg
+     - SIGNOFF PASS (clean ``make signoff`` of ``405d455``)
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 20.7
+   * - ``grade_bench``
+     - erg_engine_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``405d455``)
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 16.2
+   * - ``grade_bench``
+     - houlton_erg_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``405d455``)
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 18.1
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
