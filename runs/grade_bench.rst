@@ -91,7 +91,7 @@ After: ``make bench-periods``
 -----------------------------
 
 All 212 runs passed: at each period the top's 13 runs (A0), the 16 of B0
-and the engine's 12 on A0 and on B0, each in Verilator and in Poppy's
+and the engine's 12 on A0 and on B0, each in Verilator and in the
 simulator. Totals of run time by target (the eight targets ran side by
 side on seven cores, so they read slower than runs alone)::
 
