@@ -30,7 +30,8 @@ if {$env(SYNTH_KEEP_MODULES) ne ""} {
 
 # constraints
 set scan_en_free 1
-read_sdc -read_dir $env(SIGNOFF_HOME) $env(SYNTH_SDC)
+# The constraints of a level may read figures that both levels share.
+read_sdc -read_dir $env(SIGNOFF_HOME) -read_dir constraints $env(SYNTH_SDC)
 
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
