@@ -145,3 +145,30 @@ proc find_site {name} {
   }
   error "no site $name"
 }
+
+# Placement regions: each entry is a name, a box in microns and patterns of
+# instance names. The region is inclusive: its cells stay inside it, and
+# other cells may stand there too. Repair buffers join no region.
+proc add_placement_regions {regions} {
+  set block [ord::get_db_block]
+  foreach {name box patterns} $regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr count
+          break
+        }
+      }
+    }
+    if {!$count} {
+      error "placement region $name holds no cell"
+    }
+    puts [format "placement region %s: %d cells in %s um" $name $count $box]
+  }
+}

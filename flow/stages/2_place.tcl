@@ -7,6 +7,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_placement_padding -global -left $place_padding -right $place_padding
 
+# regions of the level's settings
+if {[info exists placement_regions]} {
+  add_placement_regions $placement_regions
+}
+
 # first spread
 global_placement -density $place_density
 add_spares
