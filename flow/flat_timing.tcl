@@ -95,6 +95,9 @@ puts "flat $run drivers_without_load $dangling"
 # The top's constraints name only ports and clocks, so they reach through
 # the engines. The memory keeps the wider derate of the engine's own.
 set ::clock_tree_built 1
+# A grade's budgets at the engine's pins are for the levels apart; flat
+# timing keeps the whole bounds alone.
+set ::flat_timing 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 set sram_cells [get_lib_cells -quiet */$::env(SRAM_NAME)]
