@@ -16,6 +16,9 @@ GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 SDC_FUNC = constraints/$(LEVEL)/func$(GRADE_SUFFIX).sdc
 SDC_SCAN = constraints/$(LEVEL)/scan.sdc
+# A level may give synthesis a file of its own, which reads the functional
+# constraints and adds bounds that only synthesis takes.
+SDC_SYNTH = $(or $(wildcard constraints/$(LEVEL)/synth$(GRADE_SUFFIX).sdc),$(SDC_FUNC))
 GRADE_SETTINGS = $(if $(GRADE),flow/$(LEVEL)$(GRADE_SUFFIX)/settings.tcl)
 
 # level settings
@@ -52,7 +55,7 @@ export DESIGN_TOP LEVEL GRADE BUILD_DIR SYNTH_DIR THREADS RTL_FILES DONT_USE_CEL
 export SYNTH_KEEP_MODULES SYNTH_BLACKBOXES TECH_LEF
 export SYNTH_LIBS = $(LIBS_SS) $(SYNTH_MACRO_LIBS)
 export SYNTH_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
-export SYNTH_SDC = $(SDC_FUNC)
+export SYNTH_SDC = $(SDC_SYNTH)
 export CELL_LEFS MACRO_LEFS RC_SCRIPT RCX_RULES TRACKS_SCRIPT SDC_FUNC SDC_SCAN PNR_HOOKS
 export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SRAM_NAME
 
@@ -81,7 +84,7 @@ $(ENGINE_GDS):
 endif
 
 # synthesis
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_MACRO_LIBS)
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_SYNTH) tools/synth.tcl $(SYNTH_MACRO_LIBS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl $(LOG_DIR)
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(SYNTH_RUN) > $(LOG_DIR)/0_synth.log 2>&1 || (tail -20 $(LOG_DIR)/0_synth.log; exit 1)
@@ -103,7 +106,7 @@ $(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl f
 $(call stage_db,3_cts): $(call stage_db,2_place) flow/stages/3_cts.tcl
 $(call stage_db,4_route): $(call stage_db,3_cts) flow/stages/4_route.tcl
 $(call stage_db,5_final): $(call stage_db,4_route) flow/stages/5_final.tcl
-$(BUILD_DIR)/%.odb: flow/$(LEVEL)/settings.tcl $(GRADE_SETTINGS) flow/lib.tcl
+$(BUILD_DIR)/%.odb: flow/$(LEVEL)/settings.tcl $(GRADE_SETTINGS) flow/lib.tcl $(PNR_HOOKS)
 	mkdir -p $(LOG_DIR)
 	STAGE=$* $(PNR_RUN) flow/stages/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || (tail -30 $(LOG_DIR)/$*.log; exit 1)
 

@@ -15,6 +15,8 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc [build_path reports/4_route.drc.rpt]
+# repair on extracted wires, where the level's settings ask for it
+run_hook routed
 filler_placement $fill_cells
 global_connect
 check_placement
