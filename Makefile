@@ -142,6 +142,10 @@ HANDOFF_DIR = build/handoff/$(HANDOFF_REVISION)/$(LEVEL)
 HANDOFF_STAGE = $(if $(filter b0,$(HANDOFF_REVISION)),7_eco_b0,5_final)
 HANDOFF_GDS = $(if $(filter b0,$(HANDOFF_REVISION)),$(BUILD_DIR)/7_eco_b0.gds,$(GDS_FILE))
 HANDOFF_LIBS = $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+# A grade's functional constraints source the released level's and the
+# grade's shared figures, which go along under their own paths.
+HANDOFF_SDC_SOURCES = $(if $(GRADE),constraints/$(LEVEL)/func.sdc constraints/$(GRADE)_grade.tcl)
+comma = ,
 $(BUILD_DIR)/5_final.v $(BUILD_DIR)/5_final.spef: $(call stage_db,5_final)
 handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DIR)/$(HANDOFF_STAGE).v $(BUILD_DIR)/$(HANDOFF_STAGE).spef
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -151,7 +155,9 @@ handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DI
 	cp $(BUILD_DIR)/$(HANDOFF_STAGE).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN_TOP).func.sdc
 	cp $(SDC_SCAN) $(HANDOFF_DIR)/$(DESIGN_TOP).scan.sdc
+	$(if $(HANDOFF_SDC_SOURCES),cp --parents $(HANDOFF_SDC_SOURCES) $(HANDOFF_DIR)/)
 	{ echo "$(DESIGN_TOP), revision $(HANDOFF_REVISION), from layout stage $(HANDOFF_STAGE)"; \
+	  $(if $(GRADE),echo "speed grade $(GRADE): $(DESIGN_TOP).func.sdc sources $(HANDOFF_SDC_SOURCES)$(comma) copied here under constraints/";) \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "ECO scripts: flow/stages/7_eco_b0.tcl, flow/$(LEVEL)/eco_b0.tcl"; \
 	  echo "patches: $(B0_PATCHES)"; \
@@ -166,6 +172,8 @@ handoff-all:
 	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg VIEW_STAGE=5_final views handoff
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
 	$(B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
+	$(FAST_ENGINE_MAKE) HANDOFF_REVISION=a0-fast handoff
+	$(FAST_TOP_MAKE) VIEW_STAGE=5_final HANDOFF_REVISION=a0-fast views handoff
 
 # layout picture
 PICTURE_STAGE ?= 2_place
@@ -353,6 +361,10 @@ flat-timing:
 	done; \
 	exit $$status
 
+# the 1.15 GHz grade of both levels, in build folders of their own
+FAST_ENGINE_MAKE = $(MAKE) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast
+FAST_TOP_MAKE = $(MAKE) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast
+
 # revision B0 of both levels from A0's routed databases
 B0_ENGINE_DIR = build/erg_engine_b0
 B0_TOP_DIR = build/houlton_erg_b0
@@ -366,8 +378,9 @@ b0-layouts:
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine b0-equiv
 	$(B0_TOP_MAKE) b0-equiv
 
-# The whole sign-off: both levels of A0 to GDS, B0 by ECO on them, the
-# sign-off command on each, and the project's own checks. Every step runs,
+# The whole sign-off: both levels of A0 to GDS, B0 by ECO on them, both
+# levels of the 1.15 GHz grade to GDS, the sign-off command on each of the
+# six, and the project's own checks. Every step runs,
 # and the summary names those that failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff-summary.txt
@@ -379,11 +392,18 @@ signoff:
 	$(call signoff_step,engine layout,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views); \
 	$(call signoff_step,top layout,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds); \
 	$(call signoff_step,B0 layouts,$(MAKE) b0-layouts); \
+	$(call signoff_step,grade engine layout,$(FAST_ENGINE_MAKE) gds views); \
+	$(call signoff_step,grade top layout,$(FAST_TOP_MAKE) gds); \
 	$(call signoff_step,power sources,python3 flow/update_power_sources.py --check build/houlton_erg/5_final.def signoff/houlton_erg.toml signoff/houlton_erg_b0.toml); \
+	$(call signoff_step,grade power sources,python3 flow/update_power_sources.py --check build/houlton_erg_fast/5_final.def signoff/houlton_erg_fast.toml); \
 	$(call signoff_step,engine checks,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine CHECK_STAGE=5_final check-spares check-targets check-vt); \
 	$(call signoff_step,top checks,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check); \
 	$(call signoff_step,engine scan shift,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift); \
 	$(call signoff_step,top scan shift,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg SCAN_STAGE=5_final scan-shift); \
+	$(call signoff_step,grade engine checks,$(FAST_ENGINE_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt test-released-pins); \
+	$(call signoff_step,grade top checks,$(FAST_TOP_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check test-released-pins); \
+	$(call signoff_step,grade engine scan shift,$(FAST_ENGINE_MAKE) SCAN_STAGE=5_final scan-shift); \
+	$(call signoff_step,grade top scan shift,$(FAST_TOP_MAKE) SCAN_STAGE=5_final SCAN_ENGINE_DIR=build/erg_engine_fast scan-shift); \
 	$(call signoff_step,bench A0,$(MAKE) bench); \
 	$(call signoff_step,bench B0,$(MAKE) bench-b0); \
 	$(call signoff_step,engine bench A0 and B0,$(MAKE) bench-engine bench-engine-b0); \
@@ -393,20 +413,24 @@ signoff:
 	$(call signoff_step,overrun proof,$(MAKE) proofs); \
 	$(call signoff_step,lint,$(MAKE) test-lint); \
 	$(call signoff_step,four-state run,$(MAKE) xcheck); \
+	$(call signoff_step,grade four-state run,$(MAKE) xcheck BENCH_PERIOD_NS=0.870 BENCH_DIR=build/bench-fast); \
 	$(call signoff_step,flat timing,$(MAKE) flat-timing); \
+	$(call signoff_step,grade flat timing,$(MAKE) GRADE=fast flat-timing); \
 	$(call signoff_step,sign-off erg_engine,signoff run signoff/erg_engine.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off houlton_erg,signoff run signoff/houlton_erg.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off erg_engine B0,signoff run signoff/erg_engine_b0.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off houlton_erg B0,signoff run signoff/houlton_erg_b0.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off erg_engine_fast,signoff run signoff/erg_engine_fast.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off houlton_erg_fast,signoff run signoff/houlton_erg_fast.toml $(SIGNOFF_FLAGS)); \
 	cat $(SIGNOFF_LOG); exit $$failed
 
 # Release: the sign-off command's release bars on every level of both
-# revisions, which also compare the figures with the committed record, so
+# revisions and of the grade, which also compare the figures with the committed record, so
 # it follows a make signoff SIGNOFF_FLAGS=--record whose record is committed.
 .PHONY: release
 release:
 	status=0; \
-	for config in erg_engine houlton_erg erg_engine_b0 houlton_erg_b0; do \
+	for config in erg_engine houlton_erg erg_engine_b0 houlton_erg_b0 erg_engine_fast houlton_erg_fast; do \
 	  signoff run signoff/$$config.toml --release --out build/signoff/release-$$config > build/release-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/release-$$config.log; \
 	done; \
