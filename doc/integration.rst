@@ -79,6 +79,20 @@ the clock running. Each may be asserted alone (see the interface's section
 on clocks and resets). The SDC bounds the reset wires to one core period and
 checks no hold on them.
 
+In A0 and B0 that bound is checked whole by flat timing alone. Each
+engine's constraints bound its own reset paths from its mean clock arrival,
+and the setup arc that its Liberty view gives ``core_rst_n`` and
+``ring_rst_n`` holds the engine's clock insertion, which the top's
+``-ignore_clock_latency`` bound cannot take out. So the top, timed on the
+engine views, sees about 140 ps more for its reset wires than the flat path
+has, and neither level alone checks the whole wire. On release 1.0's
+layouts, in the flat timing of the clean build behind release 1.1, the core
+reset into engine 4's synchronizer meets it by +52.2 ps at SS (flat setup
+past the latches is +22.8 ps, on other paths). A chip team that
+re-times the top on the engine views alone, or moves the reset ports,
+should time the reset wires flat or hold them to the grade's split below;
+A0 and B0 are not rebuilt for it.
+
 Control ring
 ------------
 
@@ -183,3 +197,48 @@ Cells                           7,307 own, 264,141 in all   32,111
 The engine's figures are its own sign-off's; inside the top, flat timing
 over every engine's parasitics gives +22.8 ps of setup past the latches and
 +7.6 ps of hold.
+
+The 1.15 GHz grade
+------------------
+
+The grade is the same RTL, A0's function, built for ``core_clk`` at
+0.870 ns as ``erg_engine_fast`` and ``houlton_erg_fast``. Its engine and its
+top keep release 1.0's outlines and pin positions, so either grade drops
+into the same floorplan: the target check of both grade levels compares the
+die and every pin shape with the released DEF. ``make handoff-all`` writes
+its views under ``build/handoff/a0-fast/LEVEL``, with the same files as
+A0's; the Liberty views are the grade's own, at 0.870 ns, and must not be
+mixed with A0's. Its functional SDC sources the released level's and the
+grade's shared figures (``constraints/fast_grade.tcl``), which the hand-off
+folder holds under ``constraints/``; run it from that folder.
+
+What differs at the ports:
+
+==============================  ==================  ==================
+Item                            A0 and B0           1.15 GHz grade
+==============================  ==================  ==================
+``core_clk`` period             0.943 ns            0.870 ns
+Engine ``in_``, ``prm_``,       377 ps              348 ps
+``out_`` (40% each side)
+Engine test ports in ``func``   282 ps              261 ps
+(30%)
+``cap_*``, ``echo_*`` outside   330 ps              330 ps
+the top
+Raw resets                      one period, from    one period, from
+                                the top's mean      the top's mean
+                                clock arrival,      clock arrival,
+                                timed whole only    split at the
+                                flat                engine pins: 800 ps
+                                                    for the top's wire,
+                                                    70 ps inside the
+                                                    engine
+==============================  ==================  ==================
+
+The grade's engine Liberty has no timing arc on ``core_rst_n`` and
+``ring_rst_n``; the top's grade constraints bound each reset wire to the
+engines' pins by 800 ps instead (``constraints/houlton_erg/func_fast.sdc``),
+and the engine's constraints take 800 ps as the arrival at its pins. The
+ring clock, scan shift, corners, OCV and uncertainty are A0's. B0's ECO is
+not applied to the grade in release 1.2; the grade engine's status spares
+stand within reach of the clip flag's nets, as A0's do, so the same metal
+change would fit.
