@@ -19,6 +19,8 @@ SDC_SCAN = constraints/$(LEVEL)/scan.sdc
 # A level may give synthesis a file of its own, which reads the functional
 # constraints and adds bounds that only synthesis takes.
 SDC_SYNTH = $(or $(wildcard constraints/$(LEVEL)/synth$(GRADE_SUFFIX).sdc),$(SDC_FUNC))
+# figures that the constraints of both levels source
+SDC_SHARED = $(wildcard constraints/*.tcl)
 GRADE_SETTINGS = $(if $(GRADE),flow/$(LEVEL)$(GRADE_SUFFIX)/settings.tcl)
 
 # level settings
@@ -84,7 +86,7 @@ $(ENGINE_GDS):
 endif
 
 # synthesis
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_SYNTH) tools/synth.tcl $(SYNTH_MACRO_LIBS)
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_SYNTH) $(SDC_SHARED) tools/synth.tcl $(SYNTH_MACRO_LIBS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl $(LOG_DIR)
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(SYNTH_RUN) > $(LOG_DIR)/0_synth.log 2>&1 || (tail -20 $(LOG_DIR)/0_synth.log; exit 1)
@@ -100,7 +102,7 @@ $(BUILD_DIR)/kit/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
 	sed 's/^library *( *$(SRAM_NAME) *)/library($(SRAM_NAME)_$*)/' $< > $@
 
 # layout stages
-$(call stage_db,1_floorplan): $(NETLIST) $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) flow/stages/1_floorplan.tcl flow/lib.tcl flow/scan.tcl \
+$(call stage_db,1_floorplan): $(NETLIST) $(SDC_FUNC) $(SDC_SHARED) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) flow/stages/1_floorplan.tcl flow/lib.tcl flow/scan.tcl \
                               flow/$(LEVEL)/settings.tcl $(GRADE_SETTINGS) flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/houlton_erg/outline.tcl
 $(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl flow/scan.tcl
 $(call stage_db,3_cts): $(call stage_db,2_place) flow/stages/3_cts.tcl
@@ -428,10 +430,13 @@ signoff:
 # revisions and of the grade, which also compare the figures with the committed record, so
 # it follows a make signoff SIGNOFF_FLAGS=--record whose record is committed.
 .PHONY: release
+# RELEASE_CONFIGS takes a subset, so that two halves may run side by side on
+# cores of their own (RELEASE_FLAGS=-j N).
+RELEASE_CONFIGS ?= erg_engine houlton_erg erg_engine_b0 houlton_erg_b0 erg_engine_fast houlton_erg_fast
 release:
 	status=0; \
-	for config in erg_engine houlton_erg erg_engine_b0 houlton_erg_b0 erg_engine_fast houlton_erg_fast; do \
-	  signoff run signoff/$$config.toml --release --out build/signoff/release-$$config > build/release-$$config.log 2>&1 || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release $(RELEASE_FLAGS) --out build/signoff/release-$$config > build/release-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/release-$$config.log; \
 	done; \
 	exit $$status
