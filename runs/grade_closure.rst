@@ -4,8 +4,8 @@
 These runs closed ``erg_engine_fast`` and ``houlton_erg_fast`` at
 ``core_clk`` = 0.870 ns in release 1.0's outlines and pins. Each class of
 miss from the trial (``runs/grade_trial.rst``) was read in its paths first,
-and each fix went into the next run. Every layout run used eight threads on
-cores 0 to 7. Slacks are the flow's at SS with 5% OCV and 28 ps of setup
+and each fix went into the next run. Every layout run used eight threads,
+pinned to cores 0 to 7 up to C5 and to cores 8 to 14 from C6 on. Slacks are the flow's at SS with 5% OCV and 28 ps of setup
 uncertainty, hold at FF, unless a row names a sign-off run. Nothing in
 ``rtl/``, ``tb/`` or the locked test vectors changed. A0 and B0 still build
 as released: after the flow changes below, ``make compare-1.0`` found all
@@ -29,7 +29,19 @@ C3  top, repair on extracted wires          0.0, +6.1   +12.5       kept
                                             latches
 C4  engine, status region and reset         +19.2       +5.7        kept
     budget
-C5  top on C4's views                       0.0, +5.7   +12.4       kept
+C5  top on C4's views                       0.0, +5.7   +12.4       sign-off
+                                            past the                S3 failed
+                                            latches                 on it
+C6  top, reset wires closed 30 ps inside    -14.1       +12.4       the reset
+    the share                               against                 split
+                                            770                     moves
+C7  engine share 50 ps, top 820 ps, flow    engine      engine      synthesis
+    margin 35 ps                            +8.6, top   +8.8, top   leaves the
+                                            +27.2 past  +12.7       reset
+                                            latches                 paths out
+C8  engine synthesis without the reset      engine      engine      kept
+    paths; top on its views                 +4.9, top   +6.5, top
+                                            0.0, +4.1   +12.5
                                             past the
                                             latches
 ==  ======================================  ==========  ==========  ==========
@@ -186,3 +198,158 @@ S1. ``signoff run signoff/erg_engine_fast.toml`` on C4: 28 checks passed and
 
     figures: ... cell_area_um2=5796.4 ... power_mw=18.256 period_ns=0.87 setup_slack_ns=0.024263 hold_slack_ns=0.005665 ...
     SIGNOFF FAIL erg_engine_fast (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S2. ``signoff run signoff/erg_engine_fast.toml --record`` on C4, rebuilt
+from nothing in a new build folder at 8 threads (the same figures as C4 to
+the tenth of a picosecond), sign-off on cores 8 to 14 at ``-j 7`` in 21
+minutes. It wrote the grade engine's 16 rows of ``runs/signoff.csv``::
+
+    PASS  ir           2 of 2 items passed, 1004 s
+    PASS  mutants      2 of 2 items passed, 1236 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=32885 die_area_um2=17410 core_area_um2=16844 cell_area_um2=5796.4 wire_length_um=2.7376e+05 power_mw=18.256 period_ns=0.87 setup_slack_ns=0.024263 hold_slack_ns=0.005665 timed_endpoints=21960 ...
+    SIGNOFF PASS erg_engine_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its ``report.json``: setup +24.3 ps at SS, +38.2 ps at TT and
++45.3 ps at FF; hold +5.7 ps at FF; 0.33% static drop (2.3 mV), 18.26 mW
+at TT, of which 9.65 mW in the SRAMs (both estimates, the SRAM having a
+typical view only); 52.7% utilization; mutants 86.7%, control 95%; clock
+skew 39.2 ps. The engine's reset paths read, from the routed database at
+SS, 40.6 to 44.0 ps of their 70 ps share (port buffer 15.3 ps, first
+stage's setup 22.3 to 24.7 ps), slack +26.0 to +29.4 ps.
+
+S3. ``signoff run signoff/houlton_erg_fast.toml --record`` on C5 (cores 8
+to 14, ``-j 7``, 35 minutes)::
+
+    FAIL  slack        35 of 36 items passed, 49 s
+            fail setup/func/SS: -0.015778 ns (at least 0), core_rst_n to u_engine4/core_rst_n; 2 of 6938 endpoints miss, by 0.02977 ns in all
+    FAIL  crossings    7 of 9 items passed, 71 s
+            fail other/core_rst_n: core_rst_n, u_engine*.core_rst_n: matches no crossing that an earlier entry has not taken; ...
+            fail other/ring_rst_n: ring_rst_n, u_engine*.ring_rst_n: matches no crossing that an earlier entry has not taken; ...
+    SIGNOFF FAIL houlton_erg_fast (not signed off): 27 passed; failed: crossings, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Everything else passed: hold +12.3 ps at FF, 149.5 mW and a 1.23% drop
+(estimates), mutants with the same five survivors as A0's top, DRC, LVS
+and the drop. Its rows in ``runs/signoff.csv`` were not kept.
+
+Slack. Sign-off read the core reset wire to engine 4 at 815.8 ps against
+the top's 800 ps share, where the flow had read 794.3 ps on the same
+layout. The wire itself was within 3 ps in both (280 and 277 ps); the rest
+is where the path starts. Both count the reset from the register that
+``at_mean_arrival`` picks, the one nearest the mean clock arrival at every
+corner loaded, and the choice is made on each tool's own corners and
+parasitics:
+
+=======================================  ========  ========
+C5, core_clk at SS                       Flow      Sign-off
+=======================================  ========  ========
+clock arrival of the top's registers     477.5 ps  493.9 ps
+(flow: ``mean_clock_arrival``;
+sign-off: ``clock_arrival`` figure)
+reference register's arrival             517.0 ps  530.6 ps
+port's driving cell                      0.0 ps    5.0 ps
+=======================================  ========  ========
+
+The reference lies 37 to 40 ps after the slow corner's mean in both tools,
+because the register nearest the mean at every corner at once is late at
+SS on this tree; sign-off's is 13.6 ps later than the flow's, and it
+counts the driving cell (5.0 ps) where the flow counts none.
+
+Crossings. The grade engine's abstract has no check on its reset pins, so
+at the top the raw resets reach no clocked pin in an engine, and the two
+``[[crossing]]`` entries for them matched nothing. They were taken out of
+``signoff/houlton_erg_fast.toml``; the engine's own sign-off judges the
+resets' two-flop chains as crossings.
+
+C6: the top's reset wires closed inside the share
+-------------------------------------------------
+
+Fix tried: the grade top's layout settings close the reset wires 30 ps
+inside the share (``::reset_wire_flow_margin``, which only the flow sets).
+The flow then read -14.1 ps against its 770 ps bound. The wire had become
+faster (232.8 ps, eight buffers, against 277.3), but the new tree put the
+mean arrival 30 ps later (508.0 ps at SS against 477.5) and the reference
+at 551.3 ps. The start of the top's part moves by tens of picoseconds from
+one tree to the next, so a top share of 800 ps leaves the wire too little.
+
+C7: the split moves 20 ps to the top
+------------------------------------
+
+The engine's reset paths had taken 40.6 to 44.0 ps of its 70 ps share
+(C4), flat 43 ps. The engine's share became 50 ps and the top's 820 ps
+(``constraints/fast_grade.tcl``; the plan derives them), and the top's
+flow margin 35 ps. The top closed its wires (+36.5 ps against the flow's
+785 ps), but the engine's synthesis now estimated the reset paths as its
+latest and restructured the engine against them: 33,624 cells against
+32,893, 53.0% placed utilization, at the target check's limit of 53%
+planned.
+
+C8: engine synthesis without the reset paths
+--------------------------------------------
+
+The reset paths hold no logic, only the port buffer and the first
+synchronizer stage, so a file that only synthesis reads
+(``constraints/erg_engine/synth_fast.sdc``) leaves them out; layout and
+sign-off keep the 50 ps share. Synthesis: 32,943 cells, area 7,704.3 um2
+(3 ps to spare by its estimate).
+
+Engine, routed: +4.9 ps on the ring reset's path (port buffer to
+``u_ring_reset.chain[0]``), +6.7 and +10.1 ps on the other two reset
+paths, +15.0 ps on the worst logic path, hold +26.1 ps at SS and +6.5 ps
+at FF, 52.6% placed utilization.
+
+Top on those views, routed: 0.0 ps at the lockup latches, +4.1 ps past
+them on the core reset wire to engine 4 (780.9 ps against the flow's
+785 ps, so +39.1 ps against the 820 ps share), +21.7 ps on the ring reset
+wire, +56.0 ps on the first logic path; hold +35.7 ps at SS and +12.5 ps at
+FF, 81.4% placed utilization.
+
+Sign-off of C8
+--------------
+
+S4. ``signoff run signoff/erg_engine_fast.toml --record`` on C8 (cores 8 to
+14, ``-j 7``, about 20 minutes)::
+
+    PASS  ir           2 of 2 items passed, 973 s
+    PASS  mutants      2 of 2 items passed, 1105 s
+    figures: ... synth_cells=32935 die_area_um2=17410 core_area_um2=16844 cell_area_um2=5777.7 wire_length_um=2.642e+05 power_mw=18.168 period_ns=0.87 setup_slack_ns=0.004982 hold_slack_ns=0.00217 timed_endpoints=21960 ...
+    SIGNOFF PASS erg_engine_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its ``report.json``: setup +5.0 ps at SS (the ring reset's path into
+its synchronizer, inside the engine's 50 ps share), +18.5 ps at TT and
++24.6 ps at FF; hold +2.2 ps at FF and +26.3 ps at SS; 0.23% static drop
+(1.6 mV) and 18.17 mW at TT, of which 9.65 mW in the SRAMs (estimates);
+52.6% utilization; mutants 86.7%, control 95%, the survivors those of A0's
+engine.
+
+S5. ``signoff run signoff/houlton_erg_fast.toml --record`` on C8, after S4
+(35 minutes)::
+
+    PASS  slack        36 of 36 items passed, 47 s
+    PASS  crossings    7 of 7 items passed, 53 s
+    PASS  ir           2 of 2 items passed, 428 s
+    PASS  drc          3 of 3 items passed, 1985 s
+    figures: ... synth_cells=7430 die_area_um2=1.7786e+05 core_area_um2=1.7402e+05 cell_area_um2=2127.1 wire_length_um=2.0677e+05 power_mw=148.7 period_ns=0.87 setup_slack_ns=0 hold_slack_ns=0.012257 timed_endpoints=13970 ...
+    SIGNOFF PASS houlton_erg_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup 0.0 ps at SS, set by the lockup latches, which borrow; the core
+reset wire to engine 4 read 801.3 ps against its 820 ps share (+18.7 ps;
+the flow read 780.9 ps, so sign-off was again 20.4 ps slower). Hold
++12.3 ps at FF and +34.4 ps at SS; 1.23% static drop and 148.7 mW at TT
+(estimates, each engine counted at its own run's figure); 81.4%
+utilization; mutants 96.7%, control 80%, the survivors those of A0's top.
+The two runs wrote the grade's 32 rows of ``runs/signoff.csv``.
+
+Flat timing of C8 (``make GRADE=fast flat-timing``, in the clean build of
+release 1.2, whose layouts equal C8's byte for byte)::
+
+    flat func.ss setup_ws_ps -0.0 setup_tns_ps 0.0 hold_ws_ps 26.1 hold_tns_ps 0.0 setup_ws_past_latches_ps 15.0
+    flat func.ss into_engines_ws_ps 169.5 from u_capture_fanout.row_i[9]$_DFF_P_/QN to u_engine0/sample_i[9]$_DFF_P_/D
+    flat func.ss out_of_engines_ws_ps 154.2 from u_engine0/u_drain.out_valid$_DFF_P_/QN to u_echo_merge.engine_q[2]$_DFF_P_/D
+    flat func.ff setup_ws_ps 128.6 setup_tns_ps 0.0 hold_ws_ps 6.5 hold_tns_ps 0.0 setup_ws_past_latches_ps 254.0
+    flat scan.ss setup_ws_ps 3997.4 setup_tns_ps 0.0 hold_ws_ps 26.1 hold_tns_ps 0.0 setup_ws_past_latches_ps 3997.4
+    flat scan.ff setup_ws_ps 4499.7 setup_tns_ps 0.0 hold_ws_ps 6.5 hold_tns_ps 0.0 setup_ws_past_latches_ps 4499.7
+
+The core reset to engine 4's synchronizer met its whole one-period bound
+flat by +23.0 ps. The engine's hold margin alone (+2.2 ps in sign-off,
++6.5 ps in the flow) is thin; flat timing read +6.5 ps at FF.

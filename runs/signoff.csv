@@ -31,6 +31,22 @@ erg_engine_b0,setup_slack_ns,0.028661
 erg_engine_b0,synth_cells,32067
 erg_engine_b0,timed_endpoints,21964
 erg_engine_b0,wire_length_um,267657
+erg_engine_fast,bench_echo_samples_per_kcycle,1000
+erg_engine_fast,bench_latency_cycles,8430
+erg_engine_fast,bench_targets_per_symbol,4
+erg_engine_fast,cell_area_um2,5777.72
+erg_engine_fast,core_area_um2,16844.2
+erg_engine_fast,die_area_um2,17409.5
+erg_engine_fast,excepted_endpoints,36
+erg_engine_fast,exceptions,14
+erg_engine_fast,hold_slack_ns,0.00217
+erg_engine_fast,max_delays_ns,10.87
+erg_engine_fast,period_ns,0.87
+erg_engine_fast,power_mw,18.1681
+erg_engine_fast,setup_slack_ns,0.004982
+erg_engine_fast,synth_cells,32935
+erg_engine_fast,timed_endpoints,21960
+erg_engine_fast,wire_length_um,264197
 houlton_erg,bench_echo_samples_per_kcycle,1000
 houlton_erg,bench_latency_cycles,8430
 houlton_erg,bench_targets_per_symbol,4
@@ -63,3 +79,19 @@ houlton_erg_b0,setup_slack_ns,0
 houlton_erg_b0,synth_cells,7285
 houlton_erg_b0,timed_endpoints,13970
 houlton_erg_b0,wire_length_um,206042
+houlton_erg_fast,bench_echo_samples_per_kcycle,1000
+houlton_erg_fast,bench_latency_cycles,8430
+houlton_erg_fast,bench_targets_per_symbol,4
+houlton_erg_fast,cell_area_um2,2127.11
+houlton_erg_fast,core_area_um2,174019
+houlton_erg_fast,die_area_um2,177864
+houlton_erg_fast,excepted_endpoints,2248
+houlton_erg_fast,exceptions,16
+houlton_erg_fast,hold_slack_ns,0.012257
+houlton_erg_fast,max_delays_ns,11.69
+houlton_erg_fast,period_ns,0.87
+houlton_erg_fast,power_mw,148.703
+houlton_erg_fast,setup_slack_ns,0
+houlton_erg_fast,synth_cells,7430
+houlton_erg_fast,timed_endpoints,13970
+houlton_erg_fast,wire_length_um,206767
