@@ -236,7 +236,10 @@ test or run that covers the case; where that does not exist yet, it says so.
      - The grade's outline is decided from a trial synthesis and placement
        at 0.870 ns before it is locked.
      - ``runs/grade_trial.rst``: 0.9% more area, 52.4% planned, placed at
-       +27.2 ps (est.) and signed off at +24.2 ps in the released outline.
+       +27.2 ps (est.). ``runs/grade_closure.rst``, run C8 and sign-off run
+       S4: SIGNOFF PASS of ``erg_engine_fast`` in the released outline at
+       +5.0 ps setup (a reset path; +15.0 ps on logic in the flow) and
+       +2.2 ps hold, 52.6% placed utilization.
    * - G2
      - The testbench failed at 0.870 ns: ``transfer_sweep +reset=ring``
        stages a table over the ring (about 394 ring cycles) and expects the
@@ -255,9 +258,14 @@ test or run that covers the case; where that does not exist yet, it says so.
      - medium
      - The figures are corrected from the trial, and flat timing reports the
        paths across the engine edge.
-     - ``make flat-timing GRADE=fast``: +151.1 ps into and +155.8 ps out of
-       the engines; it fails on the core reset wire (-20.0 ps) and the
-       top's Doppler path (-2.7 ps), which closure must fix.
+     - ``make GRADE=fast flat-timing``, a step of ``make signoff``: in the
+       trial +151.1 ps into and +155.8 ps out of the engines, with misses
+       on the core reset wire (-20.0 ps) and the top's Doppler path
+       (-2.7 ps). After closure (``runs/grade_closure.rst``, run C8, in
+       the clean build of release 1.2) +169.5 ps into and +154.2 ps out of
+       the engines, +15.0 ps past the lockup latches, +23.0 ps on the core
+       reset to engine 4 (split at the engine's pins as ``doc/plan.rst``
+       derives), hold +26.1 ps at SS and +6.5 ps at FF.
    * - G4
      - The die-area goal caps the area only, so a 125 x 140 um engine meets
        it and no longer fits the top's floorplan.
@@ -265,7 +273,10 @@ test or run that covers the case; where that does not exist yet, it says so.
      - The target check compares a grade's die and pin shapes with the
        released DEF.
      - ``make check-targets GRADE=fast`` and ``make test-released-pins``
-       (a pin moved one track fails), both in CI.
+       (a pin moved one track fails), both in CI, and on both routed grade
+       levels in ``make signoff``: the die and all 131 engine pins and 102
+       top pins equal the released DEF's (``runs/grade_closure.rst``, run
+       C8, and the clean build of release 1.2).
    * - G5
      - A gated bank draws about 1.57 mW at 1.15 GHz, above the 1.5 mW for
        each active SRAM that the drop requirement assumes.
@@ -273,4 +284,6 @@ test or run that covers the case; where that does not exist yet, it says so.
      - The figure is stated in the plan and marked as an estimate; sign-off
        counts the Liberty power at the workload.
      - ``runs/grade_trial.rst``: the engine's sign-off run gave 18.20 mW and
-       a 0.27% drop.
+       a 0.27% drop. ``runs/grade_closure.rst``, sign-off runs S4 and S5:
+       engine 18.17 mW and a 0.23% drop, top TOPPOWER mW and a TOPDROP%
+       drop, all estimates from the SRAM's typical view.

@@ -228,16 +228,16 @@ Raw resets                      one period, from    one period, from
                                 the top's mean      the top's mean
                                 clock arrival,      clock arrival,
                                 timed whole only    split at the
-                                flat                engine pins: 800 ps
+                                flat                engine pins: 820 ps
                                                     for the top's wire,
-                                                    70 ps inside the
+                                                    50 ps inside the
                                                     engine
 ==============================  ==================  ==================
 
 The grade's engine Liberty has no timing arc on ``core_rst_n`` and
 ``ring_rst_n``; the top's grade constraints bound each reset wire to the
-engines' pins by 800 ps instead (``constraints/houlton_erg/func_fast.sdc``),
-and the engine's constraints take 800 ps as the arrival at its pins. The
+engines' pins by 820 ps instead (``constraints/houlton_erg/func_fast.sdc``),
+and the engine's constraints take 820 ps as the arrival at its pins. The
 ring clock, scan shift, corners, OCV and uncertainty are A0's. B0's ECO is
 not applied to the grade in release 1.2; the grade engine's status spares
 stand within reach of the clip flag's nets, as A0's do, so the same metal

@@ -427,3 +427,46 @@ The trial (``runs/grade_trial.rst``) found that synthesis at 0.870 ns adds
 0.9% of area, 1.9% in the multipliers, and that the engine fits the released
 outline at 52.4% planned utilization. Its routed engine passed the sign-off
 checks at +24.2 ps of setup slack, so the grade keeps the released outline.
+
+Reset budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both raw resets are asynchronous and enter two-flop synchronizers in the
+top and in every engine. The top bounds each from its port to one core
+period (``set_max_delay -ignore_clock_latency``), counted from the top's
+mean clock arrival, where its input delay of 0 stands (517 ps at SS). In
+release 1.0's constraints the engine counts its reset inputs from its own
+mean clock arrival, so the engine and the top each let their part of the
+path take most of the period, and only flat timing sees the whole: at
+0.870 ns the grade's trial read -20.0 ps there. The grade therefore splits
+the bound at the engines' reset pins (``constraints/fast_grade.tcl``):
+
+* The engine's share covers what lies behind its pin: the port buffer
+  (15 ps at SS alone, 26 ps on the slower edge of the top's long wire), a
+  short wire, and the first synchronizer stage's setup (17 to 25 ps). The
+  routed engine took 41 to 44 ps, alone and flat. That gives 50 ps. The
+  grade's engine constraints put the reset pins' input delay at the top's
+  share, so that the engine's path must end within the rest of the period.
+* The top's share is the rest, 820 ps: about 300 ps of wire after the top's
+  mean clock arrival (about 520 ps at SS), from the ports at the die's
+  south-west corner to the farthest engine (engine 4, north-east), 8 to 11
+  buffers of 25 ps at SS. The grade's top constraints bound each reset wire
+  to each engine's pin by it, since the engine's abstract carries no check
+  on those pins. The layout flow closes these wires 35 ps inside the share:
+  sign-off read the wire to engine 4 21.5 ps slower than the flow did,
+  because the register that stands for the mean arrival, which sign-off
+  picks over three corners on its own extraction, lay 13.6 ps later, and
+  because it counts the port's driving cell (5.0 ps).
+* A first split gave the engine 70 ps and the top 800 (runs C4 and C5 in
+  ``runs/grade_closure.rst``). The engine left 26 to 29 ps of its share
+  unused, and sign-off read the top's wire 15.8 ps over its share (run
+  S3), so the split moved 20 ps to the top.
+* Flat timing of both levels keeps the one-period bound alone. It counts
+  from the mean clock arrival of all the chip's registers, engines'
+  included, 538 ps at SS, about 21 ps later than the top's alone, so the two
+  shares together must leave at least that much.
+
+The one-period bound itself is kept: the specification gives no other
+figure for the resets, and one core period is what the synchronizers'
+first stages can take without a multicycle exception.
+
