@@ -285,5 +285,5 @@ test or run that covers the case; where that does not exist yet, it says so.
        counts the Liberty power at the workload.
      - ``runs/grade_trial.rst``: the engine's sign-off run gave 18.20 mW and
        a 0.27% drop. ``runs/grade_closure.rst``, sign-off runs S4 and S5:
-       engine 18.17 mW and a 0.23% drop, top TOPPOWER mW and a TOPDROP%
+       engine 18.17 mW and a 0.23% drop, top 148.7 mW and a 1.23%
        drop, all estimates from the SRAM's typical view.

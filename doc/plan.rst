@@ -470,3 +470,38 @@ The one-period bound itself is kept: the specification gives no other
 figure for the resets, and one core period is what the synchronizers'
 first stages can take without a multicycle exception.
 
+
+Budgets and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's derived budgets beside what the routed layouts of release 1.2
+gave (``runs/grade_closure.rst``: layout C8, sign-off runs S4 and S5, and
+the grade's flat timing in the clean build):
+
+=====================================  ==============  =======================
+Budget                                 Derived         Measured
+=====================================  ==============  =======================
+Logic and wire in one stage at SS      about 710 ps    met: engine +15.0 ps on
+                                                       logic (flow), top 0.0 ps
+                                                       at the lockup latches
+                                                       (S5), flat +15.0 ps past
+                                                       them
+Engine ``in_``, ``prm_``, ``out_``     348 ps          met in S4; flat +169.5
+                                                       ps into and +154.2 ps
+                                                       out of the engines
+Engine test ports in ``func``          261 ps          met in S4
+Capture pin to its first register      512 ps          +201.8 ps (C8, flow)
+Raw resets, engine share               50 ps           39.9 to 45.1 ps used,
+                                                       +4.9 to +10.1 ps (flow);
+                                                       +5.0 ps in S4
+Raw resets, top share                  820 ps          801.3 ps to engine 4,
+                                                       +18.7 ps (S5)
+Raw resets, whole bound (flat)         870 ps          +23.0 ps to engine 4
+Power at the workload, TT              about 18.5 and  18.17 and 148.7 mW
+                                       151 mW          (S4, S5; estimates)
+Static drop                            about 0.25%     0.23% and 1.23% (S4,
+                                       and 1.25%       S5; estimates)
+Engine utilization                     at most 53%     52.4% planned, 52.6%
+                                       planned         placed
+SLVT share                             at most 32%     engine 13.9%, top 2.4%
+=====================================  ==============  =======================

@@ -182,6 +182,78 @@ named in the first column.
      - 
      - 0
      - 
+   * - ``grade_closure`` C2
+     - houlton_erg_fast
+     - routed, extracted
+     - -14.6 (echo merge, hold padding)
+     - -31.2
+     - +5.4
+     - 
+     - 0
+     - 7,430 own cells
+   * - ``grade_closure`` C3
+     - houlton_erg_fast
+     - routed, repaired on extracted wires
+     - 0.0 at latches, +6.1 past them
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 7,430 own cells
+   * - ``grade_closure`` C4
+     - erg_engine_fast
+     - routed, extracted
+     - +19.2
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 32,893, 7,698
+   * - ``grade_closure`` C5
+     - houlton_erg_fast
+     - routed, extracted
+     - 0.0 at latches, +5.7 past them
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 7,430 own cells
+   * - ``grade_closure`` C6
+     - houlton_erg_fast
+     - routed, extracted
+     - -14.1 against the flow's 770 ps reset bound
+     - -30.5
+     - +12.4
+     - 
+     - 0
+     - 7,430 own cells
+   * - ``grade_closure`` C7
+     - erg_engine_fast
+     - routed, extracted
+     - +8.6 (reset path)
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 33,624, 7,759
+   * - ``grade_closure`` C8
+     - erg_engine_fast
+     - routed, extracted
+     - +4.9 (reset path), +15.0 on logic
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 32,943, 7,704
+   * - ``grade_closure`` C8
+     - houlton_erg_fast
+     - routed, extracted
+     - 0.0 at latches, +4.1 past them
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 7,430 own cells
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +377,27 @@ named in the first column.
      - +9.3
      - 1.15%
      - 18.1
+   * - ``grade_closure`` S3
+     - houlton_erg_fast
+     - SIGNOFF FAIL: slack (reset wire -15.8 ps) and crossings, 27 passed
+     - -15.8
+     - +12.3
+     - 1.23%
+     - 35
+   * - ``grade_closure`` S4
+     - erg_engine_fast
+     - SIGNOFF PASS, recorded
+     - +5.0
+     - +2.2
+     - 0.23%
+     - 20
+   * - ``grade_closure`` S5
+     - houlton_erg_fast
+     - SIGNOFF PASS, recorded
+     - 0.0 at latches
+     - +12.3
+     - 1.23%
+     - 35
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
