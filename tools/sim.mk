@@ -157,6 +157,17 @@ xcheck:
 	  tail -n 5 $(BENCH_DIR)/xcheck.log; \
 	  [ $$code -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(BENCH_DIR)/xcheck.log | tail -n 1)" = "XCHECK PASS" ]
 
+# the same run on the patched RTL of revision B0
+B0_XCHECK = poppy sim -f $(B0_BENCH_FILE_LIST) -D REVISION_B0 tb/xcheck_tb.sv --top xcheck_tb --seed $(BENCH_SEED) \
+            --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/b0/sim-cache
+
+.PHONY: xcheck-b0
+
+xcheck-b0: $(B0_BENCH_FILE_LIST)
+	$(B0_XCHECK) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xcheck-b0.log 2>&1; code=$$?; \
+	  tail -n 5 $(BENCH_DIR)/xcheck-b0.log; \
+	  [ $$code -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(BENCH_DIR)/xcheck-b0.log | tail -n 1)" = "XCHECK PASS" ]
+
 # The clock-gate faults that the sign-off's bench cannot see, each run as
 # the workload with the clock-enable checks. The simulator exits 1 on their
 # $error, and the message must be theirs.
@@ -264,11 +275,15 @@ b0-node-fault: $(B0_RTL_DIR)/applied $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_FI
 SCAN_STAGE ?= 2_place
 SCAN_DIR = $(BUILD_DIR)/scan_shift
 SCAN_ENGINE_DIR ?= build/erg_engine
+# The chains' lengths come from the placement logs, which a B0 layout takes
+# from A0's build folders.
+SCAN_LOG_DIR ?= $(LOG_DIR)
+SCAN_ENGINE_LOG_DIR ?= $(SCAN_ENGINE_DIR)/logs
 SCAN_NETLISTS = $(BUILD_DIR)/$(SCAN_STAGE).v
-SCAN_LOGS = $(LOG_DIR)/2_place.log
+SCAN_LOGS = $(SCAN_LOG_DIR)/2_place.log
 ifeq ($(LEVEL),houlton_erg)
 SCAN_NETLISTS += $(SCAN_ENGINE_DIR)/$(SCAN_STAGE).v
-SCAN_LOGS := $(SCAN_ENGINE_DIR)/logs/2_place.log $(SCAN_LOGS)
+SCAN_LOGS := $(SCAN_ENGINE_LOG_DIR)/2_place.log $(SCAN_LOGS)
 endif
 SCAN_SIM = poppy sim $(SCAN_DIR)/cells.v tb/models/$(SRAM_NAME).v $(SCAN_NETLISTS) tb/scan_shift_tb.sv \
            --top scan_shift_tb -D SCAN_DUT=$(DESIGN_TOP) --seed $(BENCH_SEED) --timescale 1ns/1ps \
