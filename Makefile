@@ -138,26 +138,32 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
 # hand-off views
 # One folder a level and revision: GDS, netlist, SPEF, the abstract (LEF and
 # Liberty at the slow, typical and fast corners) and the SDC of each mode.
-# B0's come from the ECO stage on A0's databases.
+# B0's come from the ECO stage on A0's databases, for either grade.
 HANDOFF_REVISION ?= a0
 HANDOFF_DIR = build/handoff/$(HANDOFF_REVISION)/$(LEVEL)
-HANDOFF_STAGE = $(if $(filter b0,$(HANDOFF_REVISION)),7_eco_b0,5_final)
-HANDOFF_GDS = $(if $(filter b0,$(HANDOFF_REVISION)),$(BUILD_DIR)/7_eco_b0.gds,$(GDS_FILE))
+HANDOFF_STAGE = $(if $(filter b0%,$(HANDOFF_REVISION)),7_eco_b0,5_final)
+HANDOFF_GDS = $(if $(filter b0%,$(HANDOFF_REVISION)),$(BUILD_DIR)/7_eco_b0.gds,$(GDS_FILE))
 HANDOFF_LIBS = $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
 # A grade's functional constraints source the released level's and the
 # grade's shared figures, which go along under their own paths.
 HANDOFF_SDC_SOURCES = $(if $(GRADE),constraints/$(LEVEL)/func.sdc constraints/$(GRADE)_grade.tcl)
 comma = ,
 $(BUILD_DIR)/5_final.v $(BUILD_DIR)/5_final.spef: $(call stage_db,5_final)
+# Each file goes in with the checksum of what was built, and the folder is
+# checked against that list once copied.
+HANDOFF_FILES = $(HANDOFF_GDS):$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef:$(DESIGN_TOP).lef \
+                $(foreach lib,$(HANDOFF_LIBS),$(lib):$(notdir $(lib))) \
+                $(BUILD_DIR)/$(HANDOFF_STAGE).v:$(DESIGN_TOP).v $(BUILD_DIR)/$(HANDOFF_STAGE).spef:$(DESIGN_TOP).spef \
+                $(SDC_FUNC):$(DESIGN_TOP).func.sdc $(SDC_SCAN):$(DESIGN_TOP).scan.sdc \
+                $(foreach sdc,$(HANDOFF_SDC_SOURCES),$(sdc):$(sdc))
 handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DIR)/$(HANDOFF_STAGE).v $(BUILD_DIR)/$(HANDOFF_STAGE).spef
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/
-	cp $(BUILD_DIR)/$(HANDOFF_STAGE).v $(HANDOFF_DIR)/$(DESIGN_TOP).v
-	cp $(BUILD_DIR)/$(HANDOFF_STAGE).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN_TOP).func.sdc
-	cp $(SDC_SCAN) $(HANDOFF_DIR)/$(DESIGN_TOP).scan.sdc
-	$(if $(HANDOFF_SDC_SOURCES),cp --parents $(HANDOFF_SDC_SOURCES) $(HANDOFF_DIR)/)
+	for pair in $(HANDOFF_FILES); do \
+	  source=$${pair%%:*}; target=$${pair#*:}; \
+	  mkdir -p $(HANDOFF_DIR)/$$(dirname $$target) && cp $$source $(HANDOFF_DIR)/$$target || exit 1; \
+	  echo "$$(sha256sum < $$source | cut -d ' ' -f 1)  $$target" >> $(HANDOFF_DIR)/SHA256SUMS; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum --check --quiet SHA256SUMS
 	{ echo "$(DESIGN_TOP), revision $(HANDOFF_REVISION), from layout stage $(HANDOFF_STAGE)"; \
 	  $(if $(GRADE),echo "speed grade $(GRADE): $(DESIGN_TOP).func.sdc sources $(HANDOFF_SDC_SOURCES)$(comma) copied here under constraints/";) \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
@@ -172,10 +178,12 @@ handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DI
 handoff-all:
 	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine handoff
 	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg VIEW_STAGE=5_final views handoff
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
+	$(B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
 	$(B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0 views handoff
 	$(FAST_ENGINE_MAKE) HANDOFF_REVISION=a0-fast handoff
 	$(FAST_TOP_MAKE) VIEW_STAGE=5_final HANDOFF_REVISION=a0-fast views handoff
+	$(FAST_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-fast views handoff
+	$(FAST_B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-fast views handoff
 
 # layout picture
 PICTURE_STAGE ?= 2_place
@@ -244,10 +252,22 @@ cells-by-module: $(NETLIST)
 # spare groups
 .PHONY: check-spares
 $(call stage_db,2_place): flow/spares.tcl
+# A0 uses no spare. B0 may use one flop and ten gates in the engine, and
+# twenty gates at the top.
+SPARE_BUDGET_erg_engine = $(if $(filter 7_eco_b0,$(CHECK_STAGE)),1 10,0 0)
+SPARE_BUDGET_houlton_erg = $(if $(filter 7_eco_b0,$(CHECK_STAGE)),0 20,0 0)
+SPARE_BUDGET ?= $(SPARE_BUDGET_$(LEVEL))
 check-spares: $(call stage_db,$(CHECK_STAGE))
-	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_spares.tcl > $(call check_log,spares) 2>&1 \
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_SPARE_BUDGET="$(SPARE_BUDGET)" $(PNR_RUN) flow/check_spares.tcl > $(call check_log,spares) 2>&1 \
 	  || (grep -E "^(FAIL|Error)" $(call check_log,spares); exit 1)
 	grep -E "^(spare|status spare)" $(call check_log,spares)
+
+# The budget check fails on a budget below B0's use.
+.PHONY: test-spare-budget
+test-spare-budget: $(call stage_db,$(CHECK_STAGE))
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_SPARE_BUDGET="0 1" $(PNR_RUN) flow/check_spares.tcl > $(call check_log,spare_budget) 2>&1
+	grep -q "^FAIL: .* spare gates in use, over the budget of 1" $(call check_log,spare_budget)
+	grep -h "^FAIL" $(call check_log,spare_budget)
 
 # revision B0
 # The patch goes onto a copy of the RTL, and the ECO reads the routed A0
@@ -274,7 +294,8 @@ $(B0_RTL_DIR)/applied: $(B0_PATCHES) $(RTL_FILES)
 	for patch in $(B0_PATCHES); do patch -p1 -d $(B0_RTL_DIR) < $$patch || exit 1; done
 	touch $@
 
-$(call stage_db,7_eco_b0): $(A0_DIR)/5_final.odb $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) flow/stages/7_eco_b0.tcl flow/$(LEVEL)/eco_b0.tcl flow/spares.tcl
+$(call stage_db,7_eco_b0): $(A0_DIR)/5_final.odb $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) flow/stages/7_eco_b0.tcl flow/$(LEVEL)/eco_b0.tcl flow/spares.tcl \
+                          flow/spare_use.tcl
 b0-eco: $(call stage_db,7_eco_b0)
 	cat $(BUILD_DIR)/reports/7_eco_b0.summary.txt
 
@@ -350,6 +371,7 @@ FLAT_DIR ?= build/flat$(GRADE_SUFFIX)
 FLAT_ENGINE_DIR ?= $(patsubst %/views,%,$(ENGINE_VIEWS))
 FLAT_TOP_DIR ?= build/houlton_erg$(GRADE_SUFFIX)
 FLAT_SDC_DIR ?= constraints/houlton_erg
+export FLAT_STAGE ?= 5_final
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	status=0; \
@@ -367,23 +389,29 @@ flat-timing:
 FAST_ENGINE_MAKE = $(MAKE) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast
 FAST_TOP_MAKE = $(MAKE) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast
 
-# revision B0 of both levels from A0's routed databases
-B0_ENGINE_DIR = build/erg_engine_b0
-B0_TOP_DIR = build/houlton_erg_b0
-B0_TOP_MAKE = $(MAKE) LEVEL=houlton_erg BUILD_DIR=$(B0_TOP_DIR) A0_DIR=build/houlton_erg \
-              ENGINE_VIEWS=$(B0_ENGINE_DIR)/views ENGINE_GDS=$(B0_ENGINE_DIR)/7_eco_b0.gds
+# revision B0 of both levels from A0's routed databases, of either grade
+# (make b0-layouts GRADE=fast for the 1.15 GHz grade's)
+b0_engine_dir = build/erg_engine$(if $(1),_$(1))_b0
+b0_engine_make = $(MAKE) LEVEL=erg_engine GRADE=$(1) BUILD_DIR=$(call b0_engine_dir,$(1)) A0_DIR=build/erg_engine$(if $(1),_$(1))
+b0_top_make = $(MAKE) LEVEL=houlton_erg GRADE=$(1) BUILD_DIR=build/houlton_erg$(if $(1),_$(1))_b0 A0_DIR=build/houlton_erg$(if $(1),_$(1)) \
+              ENGINE_VIEWS=$(call b0_engine_dir,$(1))/views ENGINE_GDS=$(call b0_engine_dir,$(1))/7_eco_b0.gds
+B0_ENGINE_DIR = $(call b0_engine_dir,)
+B0_ENGINE_MAKE = $(call b0_engine_make,)
+B0_TOP_MAKE = $(call b0_top_make,)
+FAST_B0_ENGINE_MAKE = $(call b0_engine_make,fast)
+FAST_B0_TOP_MAKE = $(call b0_top_make,fast)
 .PHONY: b0-layouts
 b0-layouts:
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine b0-eco b0-gds b0-base-layers
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine VIEW_STAGE=7_eco_b0 views
-	$(B0_TOP_MAKE) b0-eco b0-gds b0-base-layers
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=$(B0_ENGINE_DIR) A0_DIR=build/erg_engine b0-equiv
-	$(B0_TOP_MAKE) b0-equiv
+	$(call b0_engine_make,$(GRADE)) b0-eco b0-gds b0-base-layers
+	$(call b0_engine_make,$(GRADE)) VIEW_STAGE=7_eco_b0 views
+	$(call b0_top_make,$(GRADE)) b0-eco b0-gds b0-base-layers
+	$(call b0_engine_make,$(GRADE)) b0-equiv
+	$(call b0_top_make,$(GRADE)) b0-equiv
 
 # The whole sign-off: both levels of A0 to GDS, B0 by ECO on them, both
-# levels of the 1.15 GHz grade to GDS, the sign-off command on each of the
-# six, and the project's own checks. Every step runs,
-# and the summary names those that failed.
+# levels of the 1.15 GHz grade to GDS and its B0 by ECO on them, the
+# sign-off command on each of the eight, and the project's own checks.
+# Every step runs, and the summary names those that failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff-summary.txt
 signoff_step = { echo "== $(1)"; start=$$(date +%s); if $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
@@ -396,8 +424,10 @@ signoff:
 	$(call signoff_step,B0 layouts,$(MAKE) b0-layouts); \
 	$(call signoff_step,grade engine layout,$(FAST_ENGINE_MAKE) gds views); \
 	$(call signoff_step,grade top layout,$(FAST_TOP_MAKE) gds); \
+	$(call signoff_step,grade B0 layouts,$(MAKE) GRADE=fast b0-layouts); \
+	$(call signoff_step,grade layouts against release 1.2,$(MAKE) compare-1.2); \
 	$(call signoff_step,power sources,python3 flow/update_power_sources.py --check build/houlton_erg/5_final.def signoff/houlton_erg.toml signoff/houlton_erg_b0.toml); \
-	$(call signoff_step,grade power sources,python3 flow/update_power_sources.py --check build/houlton_erg_fast/5_final.def signoff/houlton_erg_fast.toml); \
+	$(call signoff_step,grade power sources,python3 flow/update_power_sources.py --check build/houlton_erg_fast/5_final.def signoff/houlton_erg_fast.toml signoff/houlton_erg_fast_b0.toml); \
 	$(call signoff_step,engine checks,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine CHECK_STAGE=5_final check-spares check-targets check-vt); \
 	$(call signoff_step,top checks,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check); \
 	$(call signoff_step,engine scan shift,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift); \
@@ -406,6 +436,11 @@ signoff:
 	$(call signoff_step,grade top checks,$(FAST_TOP_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check test-released-pins); \
 	$(call signoff_step,grade engine scan shift,$(FAST_ENGINE_MAKE) SCAN_STAGE=5_final scan-shift); \
 	$(call signoff_step,grade top scan shift,$(FAST_TOP_MAKE) SCAN_STAGE=5_final SCAN_ENGINE_DIR=build/erg_engine_fast scan-shift); \
+	$(call signoff_step,grade B0 engine checks,$(FAST_B0_ENGINE_MAKE) CHECK_STAGE=7_eco_b0 check-spares test-spare-budget check-targets check-vt); \
+	$(call signoff_step,grade B0 top checks,$(FAST_B0_TOP_MAKE) CHECK_STAGE=7_eco_b0 check-spares check-targets check-vt check-channels test-lockup-check); \
+	$(call signoff_step,grade B0 engine scan shift,$(FAST_B0_ENGINE_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/erg_engine_fast/logs scan-shift); \
+	$(call signoff_step,grade B0 top scan shift,$(FAST_B0_TOP_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/houlton_erg_fast/logs \
+	  SCAN_ENGINE_DIR=build/erg_engine_fast_b0 SCAN_ENGINE_LOG_DIR=build/erg_engine_fast/logs scan-shift); \
 	$(call signoff_step,bench A0,$(MAKE) bench); \
 	$(call signoff_step,bench B0,$(MAKE) bench-b0); \
 	$(call signoff_step,engine bench A0 and B0,$(MAKE) bench-engine bench-engine-b0); \
@@ -416,23 +451,30 @@ signoff:
 	$(call signoff_step,lint,$(MAKE) test-lint); \
 	$(call signoff_step,four-state run,$(MAKE) xcheck); \
 	$(call signoff_step,grade four-state run,$(MAKE) xcheck BENCH_PERIOD_NS=0.870 BENCH_DIR=build/bench-fast); \
+	$(call signoff_step,grade B0 bench at 0.870 ns,$(MAKE) BENCH_PERIOD_NS=0.870 BENCH_DIR=build/bench-fast bench-b0 bench-engine-b0 b0-node-fault); \
+	$(call signoff_step,grade B0 four-state run,$(MAKE) xcheck-b0 BENCH_PERIOD_NS=0.870 BENCH_DIR=build/bench-fast); \
 	$(call signoff_step,flat timing,$(MAKE) flat-timing); \
 	$(call signoff_step,grade flat timing,$(MAKE) GRADE=fast flat-timing); \
+	$(call signoff_step,grade B0 flat timing,$(MAKE) GRADE=fast FLAT_DIR=build/flat_fast_b0 FLAT_STAGE=7_eco_b0 \
+	  FLAT_ENGINE_DIR=build/erg_engine_fast_b0 FLAT_TOP_DIR=build/houlton_erg_fast_b0 flat-timing); \
 	$(call signoff_step,sign-off erg_engine,signoff run signoff/erg_engine.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off houlton_erg,signoff run signoff/houlton_erg.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off erg_engine B0,signoff run signoff/erg_engine_b0.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off houlton_erg B0,signoff run signoff/houlton_erg_b0.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off erg_engine_fast,signoff run signoff/erg_engine_fast.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off houlton_erg_fast,signoff run signoff/houlton_erg_fast.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off erg_engine_fast B0,signoff run signoff/erg_engine_fast_b0.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off houlton_erg_fast B0,signoff run signoff/houlton_erg_fast_b0.toml $(SIGNOFF_FLAGS)); \
 	cat $(SIGNOFF_LOG); exit $$failed
 
 # Release: the sign-off command's release bars on every level of both
-# revisions and of the grade, which also compare the figures with the committed record, so
+# revisions of both grades, which also compare the figures with the committed record, so
 # it follows a make signoff SIGNOFF_FLAGS=--record whose record is committed.
 .PHONY: release
 # RELEASE_CONFIGS takes a subset, so that two halves may run side by side on
 # cores of their own (RELEASE_FLAGS=-j N).
-RELEASE_CONFIGS ?= erg_engine houlton_erg erg_engine_b0 houlton_erg_b0 erg_engine_fast houlton_erg_fast
+RELEASE_CONFIGS ?= erg_engine houlton_erg erg_engine_b0 houlton_erg_b0 erg_engine_fast houlton_erg_fast \
+                   erg_engine_fast_b0 houlton_erg_fast_b0
 release:
 	status=0; \
 	for config in $(RELEASE_CONFIGS); do \
@@ -483,7 +525,36 @@ compare-1.0: $(REFERENCE_DIR)/built
 	  > build/damaged/compare.log
 	grep -q "^FAIL: erg_engine_b0/7_eco_b0.def differs" build/damaged/compare.log
 	grep -q "^FAIL: erg_engine_b0/7_eco_b0.gds differs" build/damaged/compare.log
-	python3 flow/compare_layouts.py $(REFERENCE_DIR)/build build $(COMPARED_LAYOUTS) | tee build/compare-1.0.txt
+	python3 flow/compare_layouts.py $(REFERENCE_DIR)/build build $(COMPARED_LAYOUTS) > build/compare-1.0.txt; \
+	  status=$$?; cat build/compare-1.0.txt; exit $$status
+
+# The grade's A0 layouts against those of release 1.2, built again from its
+# commit in a clone, as above. The comparison is seen to fail first on the
+# grade's B0 engine in place of its A0 engine.
+RELEASE_1_2 = 3edb447
+REFERENCE_1_2_DIR = build/reference-1.2
+COMPARED_GRADE_LAYOUTS = erg_engine_fast/5_final.def erg_engine_fast/6_final.gds \
+                         houlton_erg_fast/5_final.def houlton_erg_fast/6_final.gds
+.PHONY: compare-1.2
+$(REFERENCE_1_2_DIR)/built:
+	rm -rf $(REFERENCE_1_2_DIR) && git clone -q . $(REFERENCE_1_2_DIR) && git -C $(REFERENCE_1_2_DIR) checkout -q $(RELEASE_1_2)
+	mkdir -p $(REFERENCE_1_2_DIR)/build
+	$(MAKE) -C $(REFERENCE_1_2_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast gds views
+	$(MAKE) -C $(REFERENCE_1_2_DIR) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast gds
+	touch $@
+compare-1.2: $(REFERENCE_1_2_DIR)/built
+	$(FAST_ENGINE_MAKE) gds views
+	$(FAST_TOP_MAKE) gds
+	$(FAST_B0_ENGINE_MAKE) b0-eco b0-gds
+	mkdir -p build/damaged/erg_engine_fast
+	cp build/erg_engine_fast_b0/7_eco_b0.def build/damaged/erg_engine_fast/5_final.def
+	cp build/erg_engine_fast_b0/7_eco_b0.gds build/damaged/erg_engine_fast/6_final.gds
+	! python3 flow/compare_layouts.py build build/damaged erg_engine_fast/5_final.def erg_engine_fast/6_final.gds \
+	  > build/damaged/compare-1.2.log
+	grep -q "^FAIL: erg_engine_fast/5_final.def differs" build/damaged/compare-1.2.log
+	grep -q "^FAIL: erg_engine_fast/6_final.gds differs" build/damaged/compare-1.2.log
+	python3 flow/compare_layouts.py $(REFERENCE_1_2_DIR)/build build $(COMPARED_GRADE_LAYOUTS) > build/compare-1.2.txt; \
+	  status=$$?; cat build/compare-1.2.txt; exit $$status
 
 # engine flow for CI
 ci-flow:

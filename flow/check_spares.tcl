@@ -2,6 +2,7 @@
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/spare_use.tcl
 read_views
 read_db [build_path $::env(CHECK_STAGE).odb]
 source flow/$::env(LEVEL)/settings.tcl
@@ -66,6 +67,38 @@ if {[dict size $groups] && (!$flop_count || !$gate_count)} {
 }
 if {![dict size $groups]} {
   fail "no spare groups"
+}
+
+# spares in use
+# CHECK_SPARE_BUDGET gives the flops and gates that the revision may use.
+set used_flops {}
+set used_gates {}
+set free_count 0
+dict for {group insts} $groups {
+  foreach inst $insts {
+    set name [[$inst getMaster] getName]
+    if {[string match TIE* $name]} continue
+    if {[spare_free $inst]} {
+      incr free_count
+    } elseif {[string match SDFH* $name]} {
+      lappend used_flops [$inst getName]
+    } else {
+      lappend used_gates [$inst getName]
+    }
+  }
+}
+puts [format "spares in use: %d flops, %d gates%s; %d free" [llength $used_flops] [llength $used_gates] \
+  [expr {[llength $used_flops] + [llength $used_gates] ? " ([join [concat $used_flops $used_gates] {, }])" : ""}] $free_count]
+if {![info exists ::env(CHECK_SPARE_BUDGET)] || [llength $::env(CHECK_SPARE_BUDGET)] != 2} {
+  fail "no spare budget of flops and gates"
+} else {
+  lassign $::env(CHECK_SPARE_BUDGET) flop_budget gate_budget
+  if {[llength $used_flops] > $flop_budget} {
+    fail "[llength $used_flops] spare flops in use, over the budget of $flop_budget"
+  }
+  if {[llength $used_gates] > $gate_budget} {
+    fail "[llength $used_gates] spare gates in use, over the budget of $gate_budget"
+  }
 }
 
 # share of cell area
@@ -173,7 +206,7 @@ if {$::env(CHECK_STAGE) ni {1_floorplan 2_place}} {
 }
 read_constraints
 set_propagated_clock [all_clocks]
-if {$::env(CHECK_STAGE) in {4_route 5_final}} {
+if {$::env(CHECK_STAGE) in {4_route 5_final 7_eco_b0}} {
   set_extraction_rules_file $::env(RCX_RULES)
   extract_parasitics -for_timing
 } else {

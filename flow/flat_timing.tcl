@@ -26,8 +26,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(FLAT_MACRO_LEFS)] {
 }
 
 # netlists
-read_verilog $engine_dir/5_final.v
-read_verilog $top_dir/5_final.v
+read_verilog $engine_dir/$::env(FLAT_STAGE).v
+read_verilog $top_dir/$::env(FLAT_STAGE).v
 link_design -hier houlton_erg
 
 # unlinked instances
@@ -53,9 +53,9 @@ if {[llength $engines] != 8} {
 }
 
 # parasitics
-read_spef $top_dir/5_final.spef
+read_spef $top_dir/$::env(FLAT_STAGE).spef
 foreach engine $engines {
-  read_spef -path [get_full_name $engine] $engine_dir/5_final.spef
+  read_spef -path [get_full_name $engine] $engine_dir/$::env(FLAT_STAGE).spef
 }
 
 # unannotated nets

@@ -84,4 +84,4 @@ foreach inst [list $set_gate $hold_gate $next_gate $clip_gate] {
 
 lappend ::spares_used [[$clip_flop getMaster] getName]
 set ::proof_names [list $clip_flop {u_status.clip$_DFF_P_}]
-set ::eco_reports {u_status.clip_next}
+set ::eco_reports {u_status.clip_set u_status.clip_hold u_status.clip_next u_status.clip}

@@ -2,6 +2,7 @@
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/spare_use.tcl
 read_views
 read_db [file join $::env(A0_DIR) 5_final.odb]
 source flow/$::env(LEVEL)/settings.tcl
@@ -18,26 +19,6 @@ proc find_net {name} {
     error "no net $name in the A0 database"
   }
   return $net
-}
-
-# A spare is free while every input sits on a spare tie net and no output
-# drives anything.
-proc spare_free {inst} {
-  set flop [string match SDFH* [[$inst getMaster] getName]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal]} {
-      if {!$flop && $net ne "NULL"} {
-        return 0
-      }
-    } elseif {!$flop || [[$iterm getMTerm] getName] eq "D"} {
-      if {$net eq "NULL" || ![string match spare_*_tie* [$net getName]]} {
-        return 0
-      }
-    }
-  }
-  return 1
 }
 
 # nearest free spare gate of a master
@@ -144,5 +125,17 @@ puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "spare_cells [llength $::spares_used]"
 foreach master [lsort -unique $::spares_used] {
   puts $summary "spare_cell $master [llength [lsearch -all -exact $::spares_used $master]]"
+}
+
+# changed paths by corner
+foreach net $::eco_reports {
+  foreach corner {ss ff} {
+    set slacks {}
+    foreach delay {max min} {
+      set path [find_timing_paths -through [get_nets $net] -path_delay $delay -corner $corner]
+      lappend slacks [expr {[llength $path] ? [format %.1f [get_property $path slack]] : "untimed"}]
+    }
+    puts $summary "changed_path $net $corner setup_ps [lindex $slacks 0] hold_ps [lindex $slacks 1]"
+  }
 }
 close $summary
