@@ -254,6 +254,24 @@ named in the first column.
      - 
      - 0
      - 7,430 own cells
+   * - ``grade_b0`` E1
+     - erg_engine_fast_b0
+     - ECO, routed, extracted
+     - +4.9 (reset path); changed paths +276.1
+     - 0
+     - +6.5; changed paths +48.2
+     - 
+     - 0
+     - A0's cells; 1 spare flop and 4 spare gates in use
+   * - ``grade_b0`` E1
+     - houlton_erg_fast_b0
+     - ECO, routed, extracted
+     - 0.0 at latches, +4.1 past them; changed path +164.9
+     - 0
+     - +12.5; changed path +67.5
+     - 
+     - 0
+     - A0's cells; no spare in use
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +416,27 @@ named in the first column.
      - +12.3
      - 1.23%
      - 35
+   * - ``grade_b0`` S6
+     - erg_engine_fast_b0
+     - SIGNOFF PASS, recorded
+     - +5.0
+     - +2.2
+     - 0.23%
+     - 20.9
+   * - ``grade_b0`` S7
+     - houlton_erg_fast_b0
+     - SIGNOFF FAIL: levels (started before S6 had judged the engine), 29 passed
+     - 0.0 at latches
+     - +12.3
+     - 
+     - 28.7
+   * - ``grade_b0`` S8
+     - houlton_erg_fast_b0
+     - SIGNOFF PASS, recorded
+     - 0.0 at latches
+     - +12.3
+     - 1.23%
+     - 30.8
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in

@@ -47,6 +47,22 @@ erg_engine_fast,setup_slack_ns,0.004982
 erg_engine_fast,synth_cells,32935
 erg_engine_fast,timed_endpoints,21960
 erg_engine_fast,wire_length_um,264197
+erg_engine_fast_b0,bench_echo_samples_per_kcycle,1000
+erg_engine_fast_b0,bench_latency_cycles,8430
+erg_engine_fast_b0,bench_targets_per_symbol,4
+erg_engine_fast_b0,cell_area_um2,5777.72
+erg_engine_fast_b0,core_area_um2,16844.2
+erg_engine_fast_b0,die_area_um2,17409.5
+erg_engine_fast_b0,excepted_endpoints,40
+erg_engine_fast_b0,exceptions,14
+erg_engine_fast_b0,hold_slack_ns,0.00217
+erg_engine_fast_b0,max_delays_ns,10.87
+erg_engine_fast_b0,period_ns,0.87
+erg_engine_fast_b0,power_mw,18.1682
+erg_engine_fast_b0,setup_slack_ns,0.004982
+erg_engine_fast_b0,synth_cells,33197
+erg_engine_fast_b0,timed_endpoints,21964
+erg_engine_fast_b0,wire_length_um,264229
 houlton_erg,bench_echo_samples_per_kcycle,1000
 houlton_erg,bench_latency_cycles,8430
 houlton_erg,bench_targets_per_symbol,4
@@ -95,3 +111,19 @@ houlton_erg_fast,setup_slack_ns,0
 houlton_erg_fast,synth_cells,7430
 houlton_erg_fast,timed_endpoints,13970
 houlton_erg_fast,wire_length_um,206767
+houlton_erg_fast_b0,bench_echo_samples_per_kcycle,1000
+houlton_erg_fast_b0,bench_latency_cycles,8430
+houlton_erg_fast_b0,bench_targets_per_symbol,4
+houlton_erg_fast_b0,cell_area_um2,2127.11
+houlton_erg_fast_b0,core_area_um2,174019
+houlton_erg_fast_b0,die_area_um2,177864
+houlton_erg_fast_b0,excepted_endpoints,2248
+houlton_erg_fast_b0,exceptions,16
+houlton_erg_fast_b0,hold_slack_ns,0.012257
+houlton_erg_fast_b0,max_delays_ns,11.69
+houlton_erg_fast_b0,period_ns,0.87
+houlton_erg_fast_b0,power_mw,148.71
+houlton_erg_fast_b0,setup_slack_ns,0
+houlton_erg_fast_b0,synth_cells,7406
+houlton_erg_fast_b0,timed_endpoints,13970
+houlton_erg_fast_b0,wire_length_um,206767
