@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second set of cases (S1 to S6) came
 from a later reading of the plan, S7 to S10 from a reading of release
-1.0, and G1 to G5 from the plan of the 1.15 GHz grade. Each finding below was shown with a failing
+1.0, G1 to G5 from the plan of the 1.15 GHz grade, and F1 to F7 from the
+work on the grade's B0. Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
 
@@ -287,3 +288,62 @@ test or run that covers the case; where that does not exist yet, it says so.
        a 0.27% drop. ``runs/grade_closure.rst``, sign-off runs S4 and S5:
        engine 18.17 mW and a 0.23% drop, top 148.7 mW and a 1.23%
        drop, all estimates from the SRAM's typical view.
+   * - F1
+     - ``make compare-1.0`` passed the comparison's output through ``tee``,
+       so a layout that differed from release 1.0's printed ``FAIL`` and the
+       target still passed.
+     - high
+     - The comparison's own exit status ends the step, in ``compare-1.0``
+       and in the new ``compare-1.2``.
+     - ``make compare-1.2``, a step of ``make signoff``, stops on a grade B0
+       DEF put in place of the reference (``runs/grade_b0.rst``); both
+       targets then found every layout equal.
+   * - F2
+     - The ECO stage reported the worst setup and the worst hold through
+       each changed net over both corners, so setup at FF and hold at SS of
+       a changed path were never recorded, and the grade's B0 could not be
+       set against A0's corner by corner.
+     - low
+     - The ECO stage writes each changed net's setup and hold at SS and at
+       FF (``changed_path`` lines), and the engine reports all four new nets.
+     - ``runs/grade_b0.rst``, Changed paths, for both grades' B0.
+   * - F3
+     - No check counted the spares in use, so nothing but a reading of the
+       ECO's summary held B0 to its one flop and ten gates, or A0 to none.
+     - medium
+     - ``make check-spares`` counts spares in use and free against a budget
+       by level and revision.
+     - ``make test-spare-budget`` (fails on a budget of one gate), and the
+       grade B0 checks in ``make signoff``: 1 flop and 4 gates in the
+       engine, none at the top.
+   * - F4
+     - On a B0 database the spare check timed the spare flops' clock slew
+       on placement estimates: 66.7 ps where extraction reads 58.5 ps.
+     - low
+     - The check extracts at the ECO stage as at the routed A0 stages.
+     - Grade B0 engine checks in ``make signoff``.
+   * - F5
+     - Scan shift and flat timing could not run on a B0 layout: the former
+       read the chain lengths from the level's own placement log, which a B0
+       build folder lacks, and the latter read only the final A0 files. B0's
+       chains and its hierarchy were never checked.
+     - medium
+     - Scan shift reads the A0 layout's logs (``SCAN_LOG_DIR``), and flat
+       timing takes the stage (``FLAT_STAGE``).
+     - Grade B0 scan shift and flat timing in ``make signoff``: every chain
+       shifts, flat +15.0 ps past the latches, hold +6.5 ps at FF.
+   * - F6
+     - A top's sign-off started before its engine's run has judged the
+       engine's GDS fails ``levels``, even if the engine passes meanwhile
+       (S7).
+     - low
+     - ``make signoff`` and ``make release`` run each engine before its top;
+       runs started by hand must keep that order.
+     - S8 in ``runs/grade_b0.rst``.
+   * - F7
+     - ``make -n signoff`` is no dry run: each step's line calls make, so
+       make runs the line, sign-off commands included.
+     - low
+     - None in the Makefile, since each step must run whole and be timed;
+       the README says so.
+     - ``runs/grade_b0.rst``, Failed on the way.

@@ -31,6 +31,8 @@ File                        Content
 ``LEVEL.scan.sdc``          Constraints of scan shift
 ``NOTES.txt``               Revision, layout stage, commit, and the ECO
                             scripts, patches and pin-order file behind it
+``SHA256SUMS``              Checksum of each file above as it was built;
+                            the copies are checked against it
 ==========================  ==================================================
 
 Each Liberty view is written in a session of its own corner, from
@@ -238,7 +240,36 @@ The grade's engine Liberty has no timing arc on ``core_rst_n`` and
 ``ring_rst_n``; the top's grade constraints bound each reset wire to the
 engines' pins by 820 ps instead (``constraints/houlton_erg/func_fast.sdc``),
 and the engine's constraints take 820 ps as the arrival at its pins. The
-ring clock, scan shift, corners, OCV and uncertainty are A0's. B0's ECO is
-not applied to the grade in release 1.2; the grade engine's status spares
-stand within reach of the clip flag's nets, as A0's do, so the same metal
-change would fit.
+ring clock, scan shift, corners, OCV and uncertainty are A0's.
+
+Revision B0 of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's B0 is the same metal change on the grade's own routed
+databases, so the grade's A0 and B0 share every base mask, as A0 and B0
+do. ``make b0-layouts GRADE=fast`` runs the released ECO scripts on
+``build/erg_engine_fast`` and ``build/houlton_erg_fast``. The scripts find
+their spares and nets by query, so the same edits serve both grades: the
+engine takes the same spare flop and four spare gates of its status group,
+and the top moves the timer's loads as in A0's B0. The grade B0 top is
+built on the grade B0 engine's views.
+
+``make handoff-all`` writes the grade B0's views under
+``build/handoff/b0-fast/LEVEL``, with the same files as the others. Every
+hand-off folder lists the checksum of each file as it was built in
+``SHA256SUMS``, and the copies are checked against it.
+
+==========================  ==================================================
+Folder                      Views
+==========================  ==================================================
+``a0-fast/erg_engine``      Grade A0 engine, Liberty at 0.870 ns
+``a0-fast/houlton_erg``     Grade A0 top, with grade A0 engines
+``b0-fast/erg_engine``      Grade B0 engine, Liberty at 0.870 ns
+``b0-fast/houlton_erg``     Grade B0 top; its GDS merges the grade B0 engine
+==========================  ==================================================
+
+The grade B0 top must take the grade B0 engine's GDS and Liberty, never
+those of another revision or grade, because the engine's status logic and
+the timing behind it are B0's. A chip built on the grade's A0 base masks
+takes the grade's B0 as a metal respin, with the outlines, pins and port
+budgets unchanged.

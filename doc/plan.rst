@@ -505,3 +505,30 @@ Engine utilization                     at most 53%     52.4% planned, 52.6%
                                        planned         placed
 SLVT share                             at most 32%     engine 13.9%, top 2.4%
 =====================================  ==============  =======================
+
+Revision B0 of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's B0 is A0's metal change made on the grade's routed databases
+by the same scripts, so that a chip built on the grade's base masks takes
+the two test-procedure changes as a metal respin. Its budgets are B0's: one
+spare flop and ten spare gates in the engine, twenty spare gates at the top,
+nothing below M1 changed and no cell added, moved or resized. A changed
+path that missed could be mended with spare cells or wiring alone, so the
+clip flag's path had to meet 0.870 ns on the spares that the grade's status
+group offers. The placement region that holds the grade's status register
+beside the drain keeps those spares 0.6 to 6.0 um from the flag's nets.
+
+=====================================  ==============  =======================
+Item                                   Budget          Grade B0
+=====================================  ==============  =======================
+Engine spares in use                   1 flop and      1 flop and 4 gates
+                                       10 gates
+Top spares in use                      20 gates        none
+Clip flag's paths, setup at SS         0 ps            +276.1 ps
+Clip flag's paths, hold at FF          0 ps            +48.2 ps
+Timer's accept path, setup at SS       0 ps            +164.9 ps
+Timer's accept path, hold at FF        0 ps            +67.5 ps
+=====================================  ==============  =======================
+
+The figures are the ECO stage's, on extracted wires (``runs/grade_b0.rst``).
