@@ -115,7 +115,8 @@ repeated the top's run after S6.
 S8, ``houlton_erg_fast_b0``: SIGNOFF PASS, 30 passed, recorded, in 30.8
 minutes. Setup 0.0 ps at the lockup latches, which borrow (the flow's
 +4.1 ps past them stands, as at the grade's A0), hold +12.3 ps at FF
-(between two spare flops of one chain), drop 1.23% at ``u_engine1``,
+(between two spare flops of one chain), the core reset wire to engine 4
++18.7 ps inside its 820 ps share as in S5, drop 1.23% at ``u_engine1``,
 148.7 mW over all levels (272,927 cells); ``levels`` read S6's PASS on the
 same GDS, and ``frozen`` found no change::
 
