@@ -437,6 +437,62 @@ named in the first column.
      - +12.3
      - 1.23%
      - 30.8
+   * - ``release_1_3``
+     - erg_engine
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 17.2
+   * - ``release_1_3``
+     - houlton_erg
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 31.5
+   * - ``release_1_3``
+     - erg_engine_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 22.1
+   * - ``release_1_3``
+     - houlton_erg_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - 0.0 at latches
+     - +9.3
+     - 1.15%
+     - 40.6
+   * - ``release_1_3``
+     - erg_engine_fast
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - +5.0
+     - +2.2
+     - 0.23%
+     - 18.0
+   * - ``release_1_3``
+     - houlton_erg_fast
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - 0.0 at latches
+     - +12.3
+     - 1.23%
+     - 34.1
+   * - ``release_1_3``
+     - erg_engine_fast_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - +5.0
+     - +2.2
+     - 0.23%
+     - 20.9
+   * - ``release_1_3``
+     - houlton_erg_fast_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``82330f5``), release run PASS
+     - 0.0 at latches
+     - +12.3
+     - 1.23%
+     - 31.3
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
