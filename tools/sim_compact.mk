@@ -1,0 +1,110 @@
+# Bench runs of the compact engine under Verilator and under Poppy
+
+# The rules below must not become the Makefile's default goal.
+compact_bench_default_goal := $(.DEFAULT_GOAL)
+
+COMPACT_BENCH_DIR ?= build/bench-compact
+COMPACT_BENCH_LOG_DIR ?= $(COMPACT_BENCH_DIR)
+COMPACT_BENCH_CHECKS = tb/erg_gate_checks_compact.sv
+COMPACT_BENCH_FILE_LIST = tb/houlton_erg_compact.f
+
+COMPACT_BENCH_VERILATOR = $(COMPACT_BENCH_DIR)/verilator/$(BENCH_TOP)
+COMPACT_BENCH_SIM = poppy sim -f $(COMPACT_BENCH_FILE_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+                    --threads $(BENCH_SIM_THREADS) --cache $(COMPACT_BENCH_DIR)/sim-cache
+COMPACT_XCHECK = poppy sim -f $(COMPACT_BENCH_FILE_LIST) tb/xcheck_tb.sv --top xcheck_tb --seed $(BENCH_SEED) \
+                 --threads $(BENCH_SIM_THREADS) --cache $(COMPACT_BENCH_DIR)/sim-cache
+
+# bench_loop writes under BENCH_LOG_DIR, which these targets move into
+# the compact build folder.
+COMPACT_BENCH_LOOPS = bench-compact-verilator bench-compact-sim bench-engine-compact-verilator bench-engine-compact-sim
+
+$(COMPACT_BENCH_LOOPS): BENCH_LOG_DIR = $(COMPACT_BENCH_LOG_DIR)
+
+.PHONY: bench-compact bench-compact-verilator bench-compact-sim xcheck-compact
+
+bench-compact: bench-compact-verilator bench-compact-sim
+
+$(COMPACT_BENCH_VERILATOR): $(BENCH_SOURCES) $(COMPACT_BENCH_FILE_LIST) \
+                            $(filter-out +%,$(shell cat $(COMPACT_BENCH_FILE_LIST))) $(wildcard tb/*.svh)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(dir $@) \
+	  --top-module $(BENCH_TOP) -f $(COMPACT_BENCH_FILE_LIST) $(BENCH_SOURCES) -o $(BENCH_TOP) \
+	  > $(COMPACT_BENCH_DIR)/verilator-build.log 2>&1 || { tail -n 20 $(COMPACT_BENCH_DIR)/verilator-build.log; exit 1; }
+
+bench-compact-verilator: $(COMPACT_BENCH_VERILATOR)
+	$(call bench_loop,verilator,$(COMPACT_BENCH_VERILATOR),bench,houlton_erg_compact,$(BENCH_RUNS))
+
+bench-compact-sim:
+	$(call bench_loop,sim,$(COMPACT_BENCH_SIM) $(BENCH_SOURCES) $(COMPACT_BENCH_CHECKS),sim,houlton_erg_compact,$(BENCH_RUNS))
+
+# engine bench
+COMPACT_ENGINE_BENCH_SOURCES = tb/erg_engine_tb.sv $(COMPACT_BENCH_CHECKS)
+COMPACT_ENGINE_BENCH_FILE_LIST = tb/erg_engine_compact.f
+COMPACT_ENGINE_BENCH_VERILATOR = $(COMPACT_BENCH_DIR)/engine/verilator/$(ENGINE_BENCH_TOP)
+COMPACT_ENGINE_BENCH_SIM = poppy sim -f $(COMPACT_ENGINE_BENCH_FILE_LIST) --top $(ENGINE_BENCH_TOP) --seed $(BENCH_SEED) \
+                           --threads $(BENCH_SIM_THREADS) --cache $(COMPACT_BENCH_DIR)/engine/sim-cache
+
+.PHONY: bench-engine-compact bench-engine-compact-verilator bench-engine-compact-sim
+
+bench-engine-compact: bench-engine-compact-verilator bench-engine-compact-sim
+
+$(COMPACT_ENGINE_BENCH_VERILATOR): $(COMPACT_ENGINE_BENCH_SOURCES) $(COMPACT_ENGINE_BENCH_FILE_LIST) \
+                                   $(shell grep '^rtl/' $(COMPACT_ENGINE_BENCH_FILE_LIST))
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --Mdir $(dir $@) \
+	  --top-module $(ENGINE_BENCH_TOP) -f $(COMPACT_ENGINE_BENCH_FILE_LIST) $(COMPACT_ENGINE_BENCH_SOURCES) \
+	  -o $(ENGINE_BENCH_TOP) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+bench-engine-compact-verilator: $(COMPACT_ENGINE_BENCH_VERILATOR)
+	$(call bench_loop,engine/verilator,$(COMPACT_ENGINE_BENCH_VERILATOR),bench,erg_engine_compact,$(ENGINE_BENCH_RUNS))
+
+bench-engine-compact-sim:
+	$(call bench_loop,engine/sim,$(COMPACT_ENGINE_BENCH_SIM) $(COMPACT_ENGINE_BENCH_SOURCES),sim,erg_engine_compact,$(ENGINE_BENCH_RUNS))
+
+xcheck-compact:
+	@mkdir -p $(COMPACT_BENCH_DIR)
+	$(COMPACT_XCHECK) +period_ns=$(BENCH_PERIOD_NS) > $(COMPACT_BENCH_DIR)/xcheck.log 2>&1; code=$$?; \
+	  tail -n 5 $(COMPACT_BENCH_DIR)/xcheck.log; \
+	  [ $$code -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(COMPACT_BENCH_DIR)/xcheck.log | tail -n 1)" = "XCHECK PASS" ]
+
+# Clock-gate faults of the compact engine, each run as the workload with the
+# compact clock-enable checks, which must stop it with their own message.
+# Each fault is run a second time without the checks, and the bench's own
+# verdict must be the one that its fault.txt states, so that a note of
+# "passes" marks a fault that only the checks can see.
+COMPACT_GATE_MUTANTS_DIR = $(COMPACT_BENCH_DIR)/gate_mutants
+COMPACT_GATE_MESSAGE = at slot count .*: expected .*, seen
+
+.PHONY: gate-mutants-compact
+
+gate-mutants-compact:
+	@mkdir -p $(COMPACT_GATE_MUTANTS_DIR)
+	python3 tests/cases/gate_mutants_compact.py $(COMPACT_GATE_MUTANTS_DIR)
+	@status=0; \
+	for folder in $(COMPACT_GATE_MUTANTS_DIR)/*/; do \
+	  log=$$folder/workload.log; \
+	  poppy sim -f $$folder/files.f $(BENCH_SOURCES) $(COMPACT_BENCH_CHECKS) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --threads $(BENCH_SIM_THREADS) --cache $$folder/sim-cache +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "$(COMPACT_GATE_MESSAGE)" $$log; then \
+	    echo "caught $$(cat $$folder/fault.txt)"; \
+	    grep -m 1 "$(COMPACT_GATE_MESSAGE)" $$log | sed 's/^/    /'; \
+	  else \
+	    echo "FAIL: not caught by the clock-enable checks: $$(cat $$folder/fault.txt)"; status=1; \
+	  fi; \
+	  alone=$$folder/workload-without-checks.log; \
+	  poppy sim -f $$folder/files.f $(BENCH_SOURCES) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --threads $(BENCH_SIM_THREADS) --cache $$folder/sim-cache +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$alone 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^poppy: ' $$alone | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$alone; then verdict=passes; \
+	  elif grep -q 'BENCH FAIL' $$alone; then verdict=fails; \
+	  else verdict="ends without a verdict"; fi; \
+	  echo "    without the checks the workload $$verdict: $$last"; \
+	  if ! grep -q "the workload without the checks $$verdict" $$folder/fault.txt; then \
+	    echo "FAIL: the bench's own verdict differs from fault.txt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.DEFAULT_GOAL := $(compact_bench_default_goal)
