@@ -9,11 +9,26 @@ include flow/kit.mk
 include $(sort $(wildcard tools/*.mk))
 include flow/lint.mk
 include flow/ci.mk
+include flow/compact.mk
 
-RTL_FILES ?= rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# engine derivative: empty for the released engine, compact for the engine
+# whose butterfly product arrays also compute the leakage kernel
+VARIANT ?=
+VARIANT_SUFFIX = $(if $(VARIANT),_$(VARIANT))
+COMPACT_REPLACED_FILES = rtl/erg_bfly4.sv rtl/erg_engine.sv rtl/erg_target_pass.sv rtl/erg_twiddle.sv
+COMPACT_RTL_FILES = rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv $(COMPACT_REPLACED_FILES),$(sort $(wildcard rtl/*.sv))) \
+                    $(sort $(wildcard rtl/compact/*.sv))
+RTL_FILES ?= $(if $(filter compact,$(VARIANT)),$(COMPACT_RTL_FILES),rtl/erg_pkg.sv $(filter-out rtl/erg_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 # speed grade: empty for the released 1.06 GHz grade, fast for 1.15 GHz
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+# RTL_FILES goes to every sub-make, so a derivative's sub-make gets its own
+# list on the command line, and this stops a mixed one.
+ifeq ($(VARIANT),compact)
+ifneq ($(sort $(RTL_FILES)),$(sort $(COMPACT_RTL_FILES)))
+$(error VARIANT=compact needs RTL_FILES="$$(COMPACT_RTL_FILES)")
+endif
+endif
 SDC_FUNC = constraints/$(LEVEL)/func$(GRADE_SUFFIX).sdc
 SDC_SCAN = constraints/$(LEVEL)/scan.sdc
 # A level may give synthesis a file of its own, which reads the functional
@@ -24,7 +39,7 @@ SDC_SHARED = $(wildcard constraints/*.tcl)
 GRADE_SETTINGS = $(if $(GRADE),flow/$(LEVEL)$(GRADE_SUFFIX)/settings.tcl)
 
 # level settings
-ENGINE_DIR ?= build/erg_engine$(GRADE_SUFFIX)
+ENGINE_DIR ?= build/erg_engine$(GRADE_SUFFIX)$(VARIANT_SUFFIX)
 ENGINE_VIEWS ?= $(ENGINE_DIR)/views
 ifeq ($(LEVEL),houlton_erg)
 # The timer's trigger acceptance keeps its boundary for the B0 change.
@@ -207,6 +222,10 @@ doc-pictures:
 	cp build/erg_engine/5_final.png doc/engine_layout.png
 	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg PICTURE_STAGE=5_final picture
 	cp build/houlton_erg/5_final.png doc/top_layout.png
+	$(COMPACT_ENGINE_MAKE) PICTURE_STAGE=5_final picture
+	cp build/erg_engine_compact/5_final.png doc/engine_compact_layout.png
+	$(COMPACT_TOP_MAKE) PICTURE_STAGE=5_final picture
+	cp build/houlton_erg_compact/5_final.png doc/top_compact_layout.png
 
 # equivalence with the RTL
 EQUIV_STAGE ?= 2_place
@@ -227,7 +246,7 @@ check: $(call stage_db,$(CHECK_STAGE))
 check-targets: $(call stage_db,$(CHECK_STAGE))
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_targets.tcl > $(call check_log,targets) 2>&1 \
 	  || (grep -E "^(FAIL|Error)" $(call check_log,targets); exit 1)
-	grep -E "^(utilization|chain|lockup|released|targets)" $(call check_log,targets)
+	grep -E "^(utilization|channel taps|pin pitch|chain|lockup|released|targets)" $(call check_log,targets)
 
 # A speed grade's outline and pins must equal the released layout's.
 RELEASED_DEF ?= $(if $(GRADE),build/$(LEVEL)/5_final.def)
@@ -350,6 +369,8 @@ test-checks: $(call stage_db,$(CHECK_STAGE))
 	grep -q "^FAIL: bank a0 is R0, not MY" $(call check_log,damaged)
 	grep -q "^FAIL: pin in_start is off its edge" $(call check_log,damaged)
 	grep -q "^FAIL: chain scan_in.1. does not reach scan_out.1." $(call check_log,damaged)
+	grep -q "^FAIL: channel of pair 1 has [0-9]* row segments without a tap" $(call check_log,damaged)
+	grep -q "^FAIL: pins along the bottom edge stand 0.144 um apart, under 0.72" $(call check_log,damaged)
 	! CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=tests/cases/flow_unmatched.sdc \
 	  $(PNR_RUN) flow/checks.tcl > $(call check_log,unmatched) 2>&1
 	grep -q "^FAIL: constraint query matches nothing: get_ports" $(call check_log,unmatched)

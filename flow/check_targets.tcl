@@ -89,6 +89,45 @@ if {[info exists min_bank_channel]} {
       fail "pair $index does not stand east of pair [expr {$index - 1}]"
     }
     set previous_right $b_right
+    dict set banks $index span [list $a_right $b_left $a_bottom $a_top]
+  }
+
+  # channel taps
+  # Every row segment between the two banks of a pair needs a tap of its
+  # own, since the channel may be narrower than the tap distance allows for.
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+      lappend taps [box_microns [$inst getBBox]]
+    }
+  }
+  foreach index {0 1 2 3} {
+    if {![dict exists $banks $index span]} continue
+    lassign [dict get $banks $index span] channel_left channel_right channel_bottom channel_top
+    set segments 0
+    set tapped 0
+    foreach row [$block getRows] {
+      lassign [box_microns [$row getBBox]] row_left row_bottom row_right row_top
+      if {$row_left < $channel_left - 0.001 || $row_right > $channel_right + 0.001} continue
+      if {$row_bottom < $channel_bottom - 0.001 || $row_top > $channel_top + 0.001} continue
+      incr segments
+      set found 0
+      foreach tap $taps {
+        lassign $tap tap_left tap_bottom tap_right tap_top
+        if {$tap_left >= $row_left - 0.001 && $tap_right <= $row_right + 0.001 &&
+            abs($tap_bottom - $row_bottom) < 0.001} {
+          set found 1
+          break
+        }
+      }
+      incr tapped $found
+    }
+    puts [format "channel taps: pair %d, %d of %d row segments tapped" $index $tapped $segments]
+    if {$segments == 0} {
+      fail "channel of pair $index has no rows"
+    } elseif {$tapped < $segments} {
+      fail "channel of pair $index has [expr {$segments - $tapped}] row segments without a tap"
+    }
   }
 }
 
@@ -169,8 +208,14 @@ proc group_of {name groups} {
   }
   return ""
 }
+# The top's wires reach the engines' pins, and the converter's wires the
+# top's pins, on the pitch that the top's south pins take, so no south edge
+# packs its pins closer.
+set min_pin_pitch 0.72
 proc check_edge {edge layer groups} {
   set seen {}
+  set previous ""
+  set pitch ""
   foreach entry [pins_along $edge] {
     lassign $entry position name pin_layer
     set group [group_of $name $groups]
@@ -180,6 +225,19 @@ proc check_edge {edge layer groups} {
     }
     if {[lindex $seen end] ne $group} {
       lappend seen $group
+    }
+    if {$previous ne ""} {
+      set step [microns [expr {$position - $previous}]]
+      if {$pitch eq "" || $step < $pitch} {
+        set pitch $step
+      }
+    }
+    set previous $position
+  }
+  if {$pitch ne ""} {
+    puts [format "pin pitch: %s edge, at least %.3f um" $edge $pitch]
+    if {$edge eq "bottom" && $pitch < $::min_pin_pitch - 0.001} {
+      fail [format "pins along the %s edge stand %.3f um apart, under %.2f" $edge $pitch $::min_pin_pitch]
     }
   }
   if {$seen ne [lrange $groups 0 end]} {

@@ -1,0 +1,43 @@
+# The compact engine and its top, in build folders of their own
+
+# The rules below must not become the Makefile's default goal.
+compact_default_goal := $(.DEFAULT_GOAL)
+
+COMPACT_ENGINE_MAKE = $(MAKE) LEVEL=erg_engine VARIANT=compact BUILD_DIR=build/erg_engine_compact RTL_FILES="$(COMPACT_RTL_FILES)"
+COMPACT_TOP_MAKE = $(MAKE) LEVEL=houlton_erg VARIANT=compact BUILD_DIR=build/houlton_erg_compact RTL_FILES="$(COMPACT_RTL_FILES)"
+COMPACT_FLAT = FLAT_DIR=build/flat_compact FLAT_ENGINE_DIR=build/erg_engine_compact FLAT_TOP_DIR=build/houlton_erg_compact
+
+.PHONY: compact-layouts compact-checks compact-benches compact-flat-timing
+
+# both levels to GDS, the engine's views from its routed layout
+compact-layouts:
+	$(COMPACT_ENGINE_MAKE) gds views
+	$(COMPACT_TOP_MAKE) gds
+
+# the project's checks of the released levels, on the compact layouts
+compact-checks:
+	python3 flow/update_power_sources.py --check build/houlton_erg_compact/5_final.def signoff/houlton_erg_compact.toml
+	$(COMPACT_ENGINE_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt
+	$(COMPACT_TOP_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check
+	$(COMPACT_ENGINE_MAKE) SCAN_STAGE=5_final scan-shift
+	$(COMPACT_TOP_MAKE) SCAN_STAGE=5_final SCAN_ENGINE_DIR=build/erg_engine_compact scan-shift
+
+compact-flat-timing:
+	$(MAKE) $(COMPACT_FLAT) flat-timing
+
+# Every bench run of the top and of the engine at both core periods, as the
+# released levels take them, the four-state run, the clock-gate faults and
+# the proofs of the shared arithmetic.
+COMPACT_BENCH_PERIODS = 0.943 0.870
+compact-benches:
+	status=0; \
+	for period in $(COMPACT_BENCH_PERIODS); do \
+	  $(MAKE) --no-print-directory BENCH_PERIOD_NS=$$period COMPACT_BENCH_LOG_DIR=build/bench-compact/period-$$period \
+	    bench-compact bench-engine-compact || status=1; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-compact || status=1; \
+	$(MAKE) --no-print-directory gate-mutants-compact || status=1; \
+	$(MAKE) --no-print-directory compact-proofs || status=1; \
+	exit $$status
+
+.DEFAULT_GOAL := $(compact_default_goal)

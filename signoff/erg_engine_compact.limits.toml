@@ -1,0 +1,36 @@
+# HOULTON-ERG engine, compact derivative: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000                  # ceiling: twice the 23,000-cell estimate
+
+[timing]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.943              # 1.06 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0               # 50 MHz, asynchronous to core_clk
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan"]
+period_ns = 10.0               # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+[limits]
+ir_drop_pct = 1.0              # the engine's share of the 3% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# no larger than the released engine until the derivative's RTL freeze sets its own outline
+[[goal]]
+figure = "die_area_um2"
+max = 17600
