@@ -199,6 +199,8 @@ handoff-all:
 	$(FAST_TOP_MAKE) VIEW_STAGE=5_final HANDOFF_REVISION=a0-fast views handoff
 	$(FAST_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-fast views handoff
 	$(FAST_B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-fast views handoff
+	$(COMPACT_ENGINE_MAKE) HANDOFF_REVISION=a0-compact handoff
+	$(COMPACT_TOP_MAKE) VIEW_STAGE=5_final HANDOFF_REVISION=a0-compact views handoff
 
 # layout picture
 PICTURE_STAGE ?= 2_place
@@ -431,8 +433,9 @@ b0-layouts:
 
 # The whole sign-off: both levels of A0 to GDS, B0 by ECO on them, both
 # levels of the 1.15 GHz grade to GDS and its B0 by ECO on them, the
-# sign-off command on each of the eight, and the project's own checks.
-# Every step runs, and the summary names those that failed.
+# sign-off command on each of the eight, and the project's own checks; then
+# the compact engine's steps. Every step runs, and the summary names those
+# that failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff-summary.txt
 signoff_step = { echo "== $(1)"; start=$$(date +%s); if $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
@@ -486,6 +489,27 @@ signoff:
 	$(call signoff_step,sign-off houlton_erg_fast,signoff run signoff/houlton_erg_fast.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off erg_engine_fast B0,signoff run signoff/erg_engine_fast_b0.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,sign-off houlton_erg_fast B0,signoff run signoff/houlton_erg_fast_b0.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,grade B0 layouts against release 1.3,$(MAKE) compare-1.3); \
+	$(compact_steps) \
+	cat $(SIGNOFF_LOG); exit $$failed
+
+# The compact engine's steps, at the end of make signoff and alone in make
+# signoff-compact: both levels to GDS, the project's checks on them, every
+# bench run, the clock-gate faults and the arithmetic proofs, flat timing and
+# the sign-off command on both configurations, the engine's first.
+compact_steps = \
+	$(call signoff_step,compact layouts,$(MAKE) compact-layouts); \
+	$(call signoff_step,compact checks,$(MAKE) compact-checks); \
+	$(call signoff_step,compact benches and proofs,$(MAKE) compact-benches); \
+	$(call signoff_step,compact flat timing,$(MAKE) compact-flat-timing); \
+	$(call signoff_step,sign-off erg_engine_compact,signoff run signoff/erg_engine_compact.toml $(SIGNOFF_FLAGS)); \
+	$(call signoff_step,sign-off houlton_erg_compact,signoff run signoff/houlton_erg_compact.toml $(SIGNOFF_FLAGS));
+.PHONY: signoff-compact
+signoff-compact: SIGNOFF_LOG = build/signoff-compact-summary.txt
+signoff-compact:
+	mkdir -p build && : > $(SIGNOFF_LOG)
+	failed=0; \
+	$(compact_steps) \
 	cat $(SIGNOFF_LOG); exit $$failed
 
 # Release: the sign-off command's release bars on every level of both
@@ -576,6 +600,41 @@ compare-1.2: $(REFERENCE_1_2_DIR)/built
 	grep -q "^FAIL: erg_engine_fast/6_final.gds differs" build/damaged/compare-1.2.log
 	python3 flow/compare_layouts.py $(REFERENCE_1_2_DIR)/build build $(COMPARED_GRADE_LAYOUTS) > build/compare-1.2.txt; \
 	  status=$$?; cat build/compare-1.2.txt; exit $$status
+
+# The grade's B0 layouts against those of release 1.3, built again from its
+# commit in a clone, as above. The comparison is seen to fail first on the
+# grade's A0 engine in place of its B0 engine.
+RELEASE_1_3 = 82330f5
+REFERENCE_1_3_DIR = build/reference-1.3
+COMPARED_GRADE_B0_LAYOUTS = erg_engine_fast_b0/7_eco_b0.def erg_engine_fast_b0/7_eco_b0.gds \
+                            houlton_erg_fast_b0/7_eco_b0.def houlton_erg_fast_b0/7_eco_b0.gds
+.PHONY: compare-1.3
+$(REFERENCE_1_3_DIR)/built:
+	rm -rf $(REFERENCE_1_3_DIR) && git clone -q . $(REFERENCE_1_3_DIR) && git -C $(REFERENCE_1_3_DIR) checkout -q $(RELEASE_1_3)
+	mkdir -p $(REFERENCE_1_3_DIR)/build
+	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast gds views
+	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast gds
+	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast_b0 \
+	  A0_DIR=build/erg_engine_fast b0-eco b0-gds
+	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast_b0 \
+	  A0_DIR=build/erg_engine_fast VIEW_STAGE=7_eco_b0 views
+	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast_b0 \
+	  A0_DIR=build/houlton_erg_fast ENGINE_VIEWS=build/erg_engine_fast_b0/views \
+	  ENGINE_GDS=build/erg_engine_fast_b0/7_eco_b0.gds b0-eco b0-gds
+	touch $@
+compare-1.3: $(REFERENCE_1_3_DIR)/built
+	$(FAST_B0_ENGINE_MAKE) b0-eco b0-gds
+	$(FAST_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 views
+	$(FAST_B0_TOP_MAKE) b0-eco b0-gds
+	mkdir -p build/damaged/erg_engine_fast_b0
+	cp build/erg_engine_fast/5_final.def build/damaged/erg_engine_fast_b0/7_eco_b0.def
+	cp build/erg_engine_fast/6_final.gds build/damaged/erg_engine_fast_b0/7_eco_b0.gds
+	! python3 flow/compare_layouts.py build build/damaged erg_engine_fast_b0/7_eco_b0.def erg_engine_fast_b0/7_eco_b0.gds \
+	  > build/damaged/compare-1.3.log
+	grep -q "^FAIL: erg_engine_fast_b0/7_eco_b0.def differs" build/damaged/compare-1.3.log
+	grep -q "^FAIL: erg_engine_fast_b0/7_eco_b0.gds differs" build/damaged/compare-1.3.log
+	python3 flow/compare_layouts.py $(REFERENCE_1_3_DIR)/build build $(COMPARED_GRADE_B0_LAYOUTS) > build/compare-1.3.txt; \
+	  status=$$?; cat build/compare-1.3.txt; exit $$status
 
 # engine flow for CI
 ci-flow:

@@ -35,6 +35,13 @@ FAULTS = {
     11: ("rtl/erg_engine_seq.sv:105 bit 2 of the stage end constant inverted (283 for 287)", "passes"),
     12: ("rtl/erg_xbar.sv drain_bank compare stuck at 1 in hit_drain of bank 0", "passes"),
     13: ("rtl/erg_sram_256x34.sv:27 access_q stuck at 1 in read_q, u_bank_b3", "passes"),
+    # survivors of the sign-off's mutation check on houlton_erg_compact
+    14: ("rtl/compact/erg_twiddle_shared.sv:111 twiddle lookup gate of w2 stuck at 1, u_engine2", "passes"),
+    15: ("rtl/erg_engine_seq.sv:119 inverse_begin stuck at 1 in the transform gate enable, u_engine4", "passes"),
+    16: ("rtl/compact/erg_target_pass_shared.sv:216 busy stuck at 1 in 'busy & ~pass_first', u_engine2", "passes"),
+    17: ("rtl/erg_xbar.sv:160 'hit_load || xfm_rd_a || xfm_wr_a' stuck at 1 in bank_access, u_engine5", "passes"),
+    18: ("rtl/compact/erg_twiddle_shared.sv:43 core reset condition of phasor_lookup_valid inverted, u_engine2",
+         "passes"),
 }
 
 
@@ -46,8 +53,11 @@ def edit(path, old, new):
 
 
 def add_fault_parameter(path, module):
-    edit(path, f"module {module}\n  import erg_pkg::*;\n(",
-         f"module {module}\n  import erg_pkg::*;\n#(parameter bit FAULT = 1'b0)\n(")
+    if f"module {module} (" in path.read_text():
+        edit(path, f"module {module} (", f"module {module} #(parameter bit FAULT = 1'b0) (")
+    else:
+        edit(path, f"module {module}\n  import erg_pkg::*;\n(",
+             f"module {module}\n  import erg_pkg::*;\n#(parameter bit FAULT = 1'b0)\n(")
 
 
 def one_engine(rtl, engine, module, instance, path):
@@ -86,6 +96,33 @@ def apply(number, rtl):
     elif number == 12:
         edit(rtl / "erg_xbar.sv", "assign hit_drain = drain_rd_valid && drain_bank == 2'(k);",
              "assign hit_drain = drain_rd_valid && (k == 0 ? 1'b1 : drain_bank == 2'(k));")
+    elif number == 14:
+        one_engine(rtl, 2, "erg_twiddle_shared", "u_twiddle", TWIDDLE)
+        edit(rtl / TWIDDLE, "  for (genvar r = 1; r < 4; r++) begin : g_twiddle\n",
+             "  for (genvar r = 1; r < 4; r++) begin : g_twiddle\n    localparam bit STUCK = FAULT && r == 2;\n\n")
+        edit(rtl / TWIDDLE, ".enable(twiddle_busy | pass_busy),", ".enable(STUCK ? 1'b1 : twiddle_busy | pass_busy),")
+    elif number == 15:
+        one_engine(rtl, 4, "erg_engine_seq", "u_seq", "erg_engine_seq.sv")
+        edit(rtl / "erg_engine_seq.sv", ".enable(xfm_run || forward_begin || inverse_begin),",
+             ".enable(xfm_run || forward_begin || (FAULT ? 1'b1 : inverse_begin)),")
+    elif number == 16:
+        one_engine(rtl, 2, "erg_target_pass_shared", "u_target_pass", "compact/erg_target_pass_shared.sv")
+        edit(rtl / "compact/erg_target_pass_shared.sv", ".enable(busy & ~pass_first),",
+             ".enable((FAULT ? 1'b1 : busy) & ~pass_first),")
+    elif number == 17:
+        one_engine(rtl, 5, "erg_xbar", "u_xbar", "erg_xbar.sv")
+        edit(rtl / "erg_xbar.sv",
+             "assign bank_access[k] = hit_load || xfm_rd_a || xfm_wr_a || hit_acc_rd || hit_acc_wr;",
+             "assign bank_access[k] = (FAULT ? 1'b1 : hit_load || xfm_rd_a || xfm_wr_a) || hit_acc_rd || hit_acc_wr;")
+    elif number == 18:
+        one_engine(rtl, 2, "erg_twiddle_shared", "u_twiddle", TWIDDLE)
+        edit(rtl / TWIDDLE, "      phasor_lookup_valid <= '0;\n", "")
+        edit(rtl / TWIDDLE, "      phasor_lookup_valid <= {phasor_lookup_valid[0], ph_req_valid};\n", "")
+        edit(rtl / TWIDDLE, "  logic twiddle_busy;\n",
+             "  always_ff @(posedge core_clk) begin\n    if (FAULT ? !rst : rst) begin\n"
+             "      phasor_lookup_valid <= '0;\n    end else begin\n"
+             "      phasor_lookup_valid <= {phasor_lookup_valid[0], ph_req_valid};\n    end\n  end\n\n"
+             "  logic twiddle_busy;\n")
     elif number == 13:
         edit(rtl / "erg_sram_256x34.sv", "module erg_sram_256x34 (", "module erg_sram_256x34 #(parameter bit FAULT = 1'b0) (")
         edit(rtl / "erg_sram_256x34.sv", "read_q <= access_q && !write_q;", "read_q <= (FAULT ? 1'b1 : access_q) && !write_q;")
