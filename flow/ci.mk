@@ -7,7 +7,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: ci ci-function ci-layout ci-model ci-early
 
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function ci-layout ci-compact
 
 # model, lint, bench, coverage and mutants at both levels, the clock-gate
 # faults and the overrun proof
@@ -43,6 +43,18 @@ ci-fast-layout:
 	$(MAKE) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast RELEASED_DEF=build/erg_engine/2_place.def \
 	  place check-targets test-released-pins
 	signoff run signoff/erg_engine_fast.toml --early build/erg_engine_fast/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine_fast
+
+# the compact engine: lock, design and bench of both levels, its clock-gate
+# faults, and the engine through placement with the flow's checks, an
+# equivalence proof of the placed netlist and its early constraint run
+.PHONY: ci-compact
+ci-compact:
+	signoff run signoff/houlton_erg_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-houlton_erg_compact
+	signoff run signoff/erg_engine_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-erg_engine_compact
+	$(MAKE) gate-mutants-compact
+	$(COMPACT_ENGINE_MAKE) place
+	$(COMPACT_ENGINE_MAKE) check check-targets test-checks equiv
+	signoff run signoff/erg_engine_compact.toml --early build/erg_engine_compact/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine_compact
 
 ci-early:
 	signoff run signoff/erg_engine.toml --early build/erg_engine/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine
