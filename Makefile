@@ -10,6 +10,7 @@ include $(sort $(wildcard tools/*.mk))
 include flow/lint.mk
 include flow/ci.mk
 include flow/compact.mk
+include formal/compact.mk
 
 # engine derivative: empty for the released engine, compact for the engine
 # whose butterfly product arrays also compute the leakage kernel
