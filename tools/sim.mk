@@ -268,7 +268,6 @@ b0-node-fault: $(B0_RTL_DIR)/applied $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_FI
 	  echo "FAIL: engine_nodes does not stop on the ring-node fault"; exit 1; \
 	fi
 
-.DEFAULT_GOAL := $(bench_default_goal)
 
 # Scan shift through the chains of a layout netlist, cells modelled from
 # the Liberty functions. The top's chains run through every engine first.
@@ -304,3 +303,5 @@ scan-shift: $(SCAN_NETLISTS) $(SCAN_LOGS) tb/scan_shift_tb.sv tb/liberty_cells.p
 	$(SCAN_SIM) $$lengths > $(SCAN_DIR)/run.log 2>&1; code=$$?; \
 	grep -E '^(chain|SCAN|ERROR)' $(SCAN_DIR)/run.log; \
 	[ $$code -eq 0 ] && [ "$$(tail -n 1 $(SCAN_DIR)/run.log)" = "SCAN PASS" ]
+
+.DEFAULT_GOAL := $(bench_default_goal)
