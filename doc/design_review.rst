@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second set of cases (S1 to S6) came
 from a later reading of the plan, S7 to S10 from a reading of release
-1.0, G1 to G5 from the plan of the 1.15 GHz grade, and F1 to F7 from the
-work on the grade's B0. Each finding below was shown with a failing
+1.0, G1 to G5 from the plan of the 1.15 GHz grade, F1 to F7 from the
+work on the grade's B0, and K1 and K2 from the plan of the compact engine.
+Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
 
@@ -347,3 +348,36 @@ test or run that covers the case; where that does not exist yet, it says so.
      - None in the Makefile, since each step must run whole and be timed;
        the README says so.
      - ``runs/grade_b0.rst``, Failed on the way.
+   * - K1
+     - The operand registers ``u_re`` and ``u_im`` of outputs 1 to 3 and the
+       arrays' shift control (``stage[6]``, ``inverse[6]``) run on the
+       butterfly's gated clock, enabled by its own pipeline. Forward stage 4
+       issues its last butterfly at count 2463, so that clock stops after
+       2471 and stays off until 6848, and all 4 x 1,024 kernel products of a
+       slot would multiply the count-2471 operands at forward stage 4's
+       shift of 1. Every echo sample would be wrong.
+     - high
+     - The operand registers have a gate of their own (``u_operand_gate``),
+       open in the transform and in the passes, and so have the arrays and
+       the twiddle lookups. The pass select forces the stage shift to 0 and
+       the arrays' round constant to none. *HOULTON-ERG interface*, Gates of
+       the compact engine, gives the schedule.
+     - The locked testbench on the compact RTL (``make compact-benches``: 13
+       top and 12 engine runs at 0.943 and 0.870 ns in both simulators) and
+       in both compact sign-off runs, on the RTL and the netlists; the
+       compact clock-enable checks, which stop at slot count 2498 with the
+       operand gate held to the butterfly's enable, as does the workload on
+       its own (``make gate-mutants-compact``, faults 1 and 9); the proofs
+       of the shared arithmetic (``make compact-proofs``).
+   * - K2
+     - The plan's first outline took 6,750/7,710 of the released core as the
+       compact core, which counts the banks, which do not shrink, and leaves
+       out the growth from synthesis to the routed engine. Its 124 x 123 um
+       would be 49.7% utilized as a core and 51.4% as a die.
+     - low
+     - The released rule sets the outline: the synthesized cells grown by
+       1.22, plus the banks, at 52%, about 121.7 x 119.7 um of core. The
+       outlines are taken from the first routed pass.
+     - ``make check-targets`` on the compact engine: 51.9% planned and 52.5%
+       routed, core 121.55 x 119.61 um. ``make check-channels`` on the
+       compact top: 559.4 x 280.0 um, 2.00:1, channels 11.93 and 11.88 um.

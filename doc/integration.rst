@@ -273,3 +273,20 @@ those of another revision or grade, because the engine's status logic and
 the timing behind it are B0's. A chip built on the grade's A0 base masks
 takes the grade's B0 as a metal respin, with the outlines, pins and port
 budgets unchanged.
+
+The compact engine
+------------------
+
+The compact engine (``erg_engine_compact``) has A0's function, ports, pin
+order, clocks and port budgets, in a smaller outline: 123.71 x 121.77 um
+for the engine and 559.44 x 279.99 um for its top (``houlton_erg_compact``),
+both still 2:1 at the top with the converter pins on the south edge in
+``flow/pin_order.txt``'s order and the ring, clock, reset and scan pins on
+the west edge. It is not released, and it is not a drop-in for A0: its
+engine LEF has a different outline and pin positions, and its top a smaller
+die. ``make handoff-all`` writes its views under
+``build/handoff/a0-compact/LEVEL``, with the same files as A0's. The compact
+top must take the compact engine's GDS and Liberty.
+
+The compact engine draws about 0.9 mW more than A0's at the workload, and
+its own static drop is 0.38% (A0's 0.23%), within the engine's 1.0% share.

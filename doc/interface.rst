@@ -657,6 +657,33 @@ and nor does one after the twentieth. While the engine is idle (after a
 reset or once the drain has ended) every gate is closed except
 ``u_sample_gate`` and ``u_prm_gate``, which follow the ports.
 
+Gates of the compact engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the compact engine (``erg_engine_compact``) the butterfly's three product
+arrays also compute the passes' leakage kernel, and its ports and slot
+schedule are those above. Its gates are the released engine's, except these,
+with P the launch count of pass p as above:
+
+==================================  ==================================  ==================================
+Gate                                Released engine                     Compact engine
+==================================  ==================================  ==================================
+``u_bfly4.u_operand_gate``          none (the operand registers are     Each issue count and the 8 after
+                                    on ``u_bfly4.u_gate``)              it, and P + 1 to P + 1039
+``u_bfly4`` product gates (3)       6 to 8 after each issue             6 to 8 after each issue, and
+                                                                        P + 1 to P + 1039
+``u_bfly4.u_sum_gate``              none                                P + 1 to P + 1039
+``u_twiddle`` twiddle lookup        3 to 5 after each issue             3 to 5 after each issue, and
+gates (3)                                                               P + 1 to P + 1039
+``u_target_pass`` kernel gate       P + 1 to P + 1039                   none (no kernel array)
+==================================  ==================================  ==================================
+
+``u_bfly4.u_gate`` keeps the released schedule and now clocks only the
+butterfly's request pipeline, its adders and y0. The compact engine has 78
+gates against the released 77. A restart or a reset acts on these gates as
+on the released ones: the pass's gates stay open for a pass already
+launched, and after the third reset edge they are closed.
+
 Restarts and resets
 ~~~~~~~~~~~~~~~~~~~
 

@@ -532,3 +532,139 @@ Timer's accept path, hold at FF        0 ps            +67.5 ps
 =====================================  ==============  =======================
 
 The figures are the ECO stage's, on extracted wires (``runs/grade_b0.rst``).
+
+Compact engine
+--------------
+
+The released engine is 32,116 cells, well over the 23,000 first estimated,
+and most of the difference is arithmetic that idles for half of each slot.
+The butterfly's three complex products (10,608 cells) work only in the
+transform phases (counts 1056 to 2496 and 6848 to 8288), and the leakage
+kernel's three-term product (7,718 cells) only in the passes (2496 to 6848).
+The compact engine is a second build of revision A0's function at 1.06 GHz
+in which the kernel runs on the butterfly's product arrays. Its levels are
+``erg_engine_compact`` and ``houlton_erg_compact``, built with
+``VARIANT=compact`` into build folders of their own. The module is still
+``erg_engine``, with the released ports, clocks, modes and pin order, so the
+top's RTL and the testbench are A0's. Its RTL is ``rtl/compact/`` over the
+released files that it shares. The released A0, B0 and the grade do not
+change.
+
+Shared datapath
+~~~~~~~~~~~~~~~
+
+In a pass, the operand registers of the three arrays (``u_re`` and ``u_im``
+of butterfly outputs 1 to 3) take the kernel's window terms Z_0 to Z_2,
+sign-extended to 19 bits, and the twiddle registers (the value registers of
+the three twiddle lookups) take the taps c_0 to c_2. Each selection sits at
+the register's D input, so nothing is added between a register and its
+array. A tap is scaled by 8 on the way in, which is exact in 17 bits, so
+
+    Y = sat_17(rnd_13(sum c_i Z_i)) = sat_17(rnd_16(sum 8 c_i Z_i))
+
+and the products round at the same point as a twiddle product at a stage
+shift of 0. The butterfly rounds each product alone, while the kernel
+rounds once after the sum, so in a pass the arrays take no round constant
+and hand their exact products to a three-term adder in a stage of its own,
+which adds 2^15, and a last stage shifts by 16 and clamps. The pass select
+is the pass's busy flag, which also forces the stage shift to 0.
+
+=====  =====================================  ==============================
+Stage  Transform (butterfly output r)         Pass (kernel)
+=====  =====================================  ==============================
+0      ``u`` r and w_r                        Z_(r-1) and 8 c_(r-1)
+1      partial products                       partial products
+2      exact product plus its round constant  exact product
+3      shift and clamp, to the write request  sum of three, plus 2^15
+4                                             shift by 16 and clamp
+=====  =====================================  ==============================
+
+From the window to the kernel's output the pass takes five stages against
+the released kernel's four, and the kernel's output waits one stage less
+before the accumulation, so the pass's read-to-write-back lag stays 16
+cycles (``ACC_LAG``), the lag at which the bank map is free of conflicts. No
+phase count moves, and the latency stays 8,430 cycles. The ramp keeps its
+own array, because it works in the same cycles as the kernel.
+
+The operand registers and the arrays used to run on the butterfly's gated
+clock, which stops after each stage's last butterfly and stays off from
+count 2471 to 6848. They now have gates of their own that open in the
+transform and in the passes (``u_operand_gate``, the arrays' gates, the
+twiddle lookups' gates), and the three-term adder has one that opens in the
+passes (``u_sum_gate``). ``interface.rst`` gives the schedule.
+
+Size
+~~~~
+
+Synthesis by module at 0.943 ns (``make cells-by-module``), released engine
+against compact:
+
+=================================  ================  ================
+Module                             Released          Compact
+=================================  ================  ================
+Butterfly, without its arrays      1,587             2,325
+Product arrays (3)                 10,608            10,976
+Twiddle lookups and exponents      3,556             3,720
+Target pass, without its arrays    1,527             1,388
+Leakage kernel                     7,718             none
+Ramp product                       2,480             2,476
+Whole engine                       32,116 cells,     25,599 cells,
+                                   7,710 um2         6,728 um2
+=================================  ================  ================
+
+The estimate was about 25,400 cells and 6,750 um2; synthesis is 0.8% over
+the cells and 0.3% under the area. The 738 cells of the butterfly's own
+growth are the operand selection on 3 x (2 x 19) bits, the three-term adder
+and its clamp. The arrays grow by 368 cells because their second stage now
+keeps the whole product (38 bits a part in place of 22), and the twiddle
+lookups by 164 for the tap selection on 3 x (2 x 17) bits.
+
+The engine's outline follows from the released rule: the synthesized cells
+grown by 1.22, plus the banks (3,000 um2), at 52% utilization give a core of
+14,539 um2. The width rule for the top's aspect then gives a core of
+121.55 x 119.61 um and a die of 123.71 x 121.77 um (15,065 um2, 13.5% under
+the released 17,410 um2). The bank channels narrow from 14.8 to 12.5 um, and
+the south edge's 129 pins stand 0.90 um apart (0.97 um in the released
+engine). The top keeps two rows of four engines, 12 um channels and the
+20 um logic band, so its die is 559.44 x 279.99 um (156,637 um2 against
+177,864, 2.00:1), with 11.93 um between the columns and 11.88 um between the
+rows.
+
+Checks at the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The smaller engine keeps its eight banks and its 129 pins on a shorter
+south edge, so the target check (``make check-targets``) now also reads, at
+every stage, that each row segment in the four bank channels holds a tap,
+and that no south edge places its pins closer than 0.72 um, the pitch of
+the top's own south pins. Both run on the released levels too. At the
+compact engine's floorplan every one of the 4 x 154 channel row segments
+has its tap, and the pins stand 0.90 um apart.
+
+Power
+~~~~~
+
+At the workload (sign-off, TT) the compact engine draws 17.92 mW against
+the released 17.05 mW. The banks' 9.13 mW do not change, and the logic
+draws 0.86 mW more, because the three arrays, which are wider than the
+released kernel's, now work through the passes, together with their
+operand registers. Leakage is about 2% lower. Power and drop remain estimates,
+because the SRAM has a typical view only.
+
+RTL freeze of the compact engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact engine's RTL is frozen at the first full pass of both levels,
+whose routed outlines are:
+
+========================  ==================  ============  ===========
+Level                     Die (um)            Area (um2)    Utilization
+========================  ==================  ============  ===========
+``erg_engine_compact``    123.71 x 121.77     15,065        52.5%
+``houlton_erg_compact``   559.44 x 279.99     156,637       80.3%
+========================  ==================  ============  ===========
+
+The specification's limits for the derivative still hold the released die
+areas as ceilings, and the die-area goals of these outlines join them once
+it sets them. From here on, an RTL change of the compact engine needs a
+reason from a report, a review or a failing test.

@@ -272,6 +272,33 @@ named in the first column.
      - 
      - 0
      - A0's cells; no spare in use
+   * - ``compact_first_pass`` P1
+     - erg_engine_compact
+     - placement
+     - +25.4 est.
+     - 0
+     - -3.8 est. (before the tree)
+     - 
+     - not routed
+     - 25,602, 6,652
+   * - ``compact_first_pass`` P1
+     - erg_engine_compact
+     - routed, extracted
+     - +21.0
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 
+   * - ``compact_first_pass`` P1
+     - houlton_erg_compact
+     - routed, extracted
+     - 0.0 at latches, +109.9 past them
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 7,277 own cells
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +520,20 @@ named in the first column.
      - +12.3
      - 1.23%
      - 31.3
+   * - ``compact_first_pass`` S9
+     - erg_engine_compact
+     - SIGNOFF PASS
+     - +26.9
+     - +7.7
+     - 0.38%
+     - 16.3
+   * - ``compact_first_pass`` S10
+     - houlton_erg_compact
+     - SIGNOFF PASS
+     - 0.0 at latches
+     - +8.8
+     - 1.25%
+     - 32.2
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
