@@ -25,9 +25,33 @@ compact-checks:
 compact-flat-timing:
 	$(MAKE) $(COMPACT_FLAT) flat-timing
 
+# The lint and the overrun proof of the released RTL, on the compact files.
+# The proof's copy black-boxes the compact datapath modules in place of the
+# released ones, and reads the modules that they instantiate.
+COMPACT_LINT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/houlton_erg_compact.json"))["files"]))')
+COMPACT_OVERRUN_DIR = build/formal-compact/overrun
+.PHONY: compact-lint compact-overrun-proof
+compact-lint:
+	$(MAKE) --no-print-directory LINT_DIR=build/lint-compact LINT_FILES="$(COMPACT_LINT_FILES)" test-lint
+
+compact-overrun-proof:
+	rm -rf $(COMPACT_OVERRUN_DIR) && mkdir -p $(COMPACT_OVERRUN_DIR)
+	sed -E -e 's#^rtl/erg_(bfly4|target_pass|twiddle)\.sv$$#rtl/compact/erg_\1_shared.sv#' \
+	  -e 's#^rtl/erg_engine\.sv$$#rtl/compact/erg_engine.sv#' \
+	  -e 's/\b(erg_bfly4|erg_target_pass|erg_twiddle)(\.sv)?\b/\1_shared\2/g' \
+	  -e 's#^rtl/compact/erg_bfly4_shared\.sv$$#&\nrtl/compact/erg_cmul_shared.sv\nrtl/compact/erg_twiddle_lookup.sv#' \
+	  -e 's# erg_bfly4_shared\.sv # erg_bfly4_shared.sv erg_cmul_shared.sv erg_twiddle_lookup.sv #' \
+	  formal/overrun.sby > $(COMPACT_OVERRUN_DIR)/overrun.sby
+	grep -q "^rtl/compact/erg_engine.sv$$" $(COMPACT_OVERRUN_DIR)/overrun.sby
+	grep -q "blackboxed-module erg_bfly4_shared" $(COMPACT_OVERRUN_DIR)/overrun.sby
+	$(PINNED) sby -f -d $(COMPACT_OVERRUN_DIR)/run $(COMPACT_OVERRUN_DIR)/overrun.sby > $(COMPACT_OVERRUN_DIR)/overrun.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_OVERRUN_DIR)/overrun.log; exit 1; }
+	grep "DONE (PASS, rc=0)" $(COMPACT_OVERRUN_DIR)/overrun.log
+
 # Every bench run of the top and of the engine at both core periods, as the
-# released levels take them, the four-state run, the clock-gate faults and
-# the proofs of the shared arithmetic.
+# released levels take them, the four-state run, the clock-gate faults, the
+# lint and the overrun proof on the compact files, and the proofs of the
+# shared arithmetic.
 COMPACT_BENCH_PERIODS = 0.943 0.870
 compact-benches:
 	status=0; \
@@ -37,6 +61,8 @@ compact-benches:
 	done; \
 	$(MAKE) --no-print-directory xcheck-compact || status=1; \
 	$(MAKE) --no-print-directory gate-mutants-compact || status=1; \
+	$(MAKE) --no-print-directory compact-lint || status=1; \
+	$(MAKE) --no-print-directory compact-overrun-proof || status=1; \
 	$(MAKE) --no-print-directory compact-proofs || status=1; \
 	exit $$status
 
