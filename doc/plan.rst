@@ -38,9 +38,9 @@ The engine is hardened once and placed eight times. Its size is set by
 ``rtl/erg_pkg.sv`` at 3, the bottom of its range. The first estimate was
 23,000 cells. Synthesis gives 32,111, because the transform's four complex
 multipliers and the passes' three (ramp, kernel and Doppler products) are
-separate pipelines that are busy in different phases but are not shared;
-sharing them would need operand multiplexers on every stage and a schedule
-change, which the freeze does not allow.
+separate pipelines that are busy in different phases but are not shared.
+The compact engine (below) shares the butterfly's products with the
+kernel, in a build of its own beside the frozen release.
 
 Clocks: ``core_clk`` at 0.943 ns and ``ring_clk`` at 20 ns, asynchronous to
 each other. Modes: ``func`` and ``scan`` (shift, ``scan_en`` = 1, both clocks
@@ -634,12 +634,13 @@ Checks at the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The smaller engine keeps its eight banks and its 129 pins on a shorter
-south edge, so the target check (``make check-targets``) now also reads, at
-every stage, that each row segment in the four bank channels holds a tap,
-and that no south edge places its pins closer than 0.72 um, the pitch of
-the top's own south pins. Both run on the released levels too. At the
-compact engine's floorplan every one of the 4 x 154 channel row segments
-has its tap, and the pins stand 0.90 um apart.
+south edge, so the target check (``make check-targets``) now also reads
+that each row segment in the four bank channels holds a tap, and that no
+south edge places its pins closer than 0.72 um, the pitch of the top's own
+south pins. It runs on the placed layout, in CI, and on the routed one, for
+the released levels too. The taps and pins stand as the floorplan places
+them: every one of the compact engine's 4 x 154 channel row segments has
+its tap, and the pins stand 0.90 um apart.
 
 Power
 ~~~~~

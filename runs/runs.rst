@@ -534,6 +534,22 @@ named in the first column.
      - +8.8
      - 1.25%
      - 32.2
+   * - ``compact_clean``
+     - erg_engine_compact
+     - SIGNOFF PASS (clean ``make signoff-compact`` of ``6df4e39``), record
+       equal to S9's
+     - +26.9
+     - +7.7
+     - 0.38%
+     - 12.7
+   * - ``compact_clean``
+     - houlton_erg_compact
+     - SIGNOFF PASS (clean ``make signoff-compact`` of ``6df4e39``), record
+       equal to S10's
+     - 0.0 at latches
+     - +8.8
+     - 1.25%
+     - 26.5
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
