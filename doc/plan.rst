@@ -630,6 +630,13 @@ engine). The top keeps two rows of four engines, 12 um channels and the
 177,864, 2.00:1), with 11.93 um between the columns and 11.88 um between the
 rows.
 
+The compact engine as routed in its first pass, with the four facing bank
+pairs along the north edge and their narrower channels:
+
+.. image:: engine_compact_layout.png
+   :width: 400
+   :alt: Routed compact engine: eight SRAMs in four facing pairs along the north edge
+
 Checks at the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -55,6 +55,6 @@ CI
 
 ``.ci/run`` on fresh clones, with an empty home folder, passed on commit
 ``3ca6ff4`` in 14.0 minutes and on ``6df4e39`` in 12.9 minutes, the second
-beside the clean rebuild above. The commits after ``6df4e39`` change the
-compact targets, the simulator include's default goal and documents; CI on
-the final commit is in the README.
+beside the clean rebuild above, and on ``e49acb5``, which adds the compact
+lint and overrun proof, the simulator include's default goal and documents
+to ``6df4e39``, in 12.9 minutes on an otherwise quiet machine.
