@@ -30,7 +30,7 @@ ir_drop_pct = 1.0              # the engine's share of the 3% static drop
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# no larger than the released engine until the derivative's RTL freeze sets its own outline
+# outline at RTL freeze: 52% utilization of the routed engine, 15,065 um2
 [[goal]]
 figure = "die_area_um2"
-max = 17600
+max = 15200

@@ -74,7 +74,7 @@ min = 4
 figure = "bench_max_latency_cycles"
 max = 9240
 
-# no larger than the released top until the derivative's RTL freeze sets its own outline
+# outline at RTL freeze: 2:1 with the long side south, 156,640 um2
 [[goal]]
 figure = "die_area_um2"
-max = 181000
+max = 158500
