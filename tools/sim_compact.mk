@@ -107,4 +107,27 @@ gate-mutants-compact:
 	done; \
 	exit $$status
 
+# B0's clip run on a patched copy of the RTL that lacks the compact engine's
+# own hunk (COMPACT_HUNK_COPY), where STATUS bit 3 is left undriven: the run
+# must stop on the first clip flag that it reads.
+COMPACT_HUNK_COPY ?=
+COMPACT_HUNK_MESSAGE = BENCH FAIL .*: engine [0-9] STATUS after sample 127 saturates in [IQ] of node [0-9]* reads
+
+.PHONY: clip-run-without-compact-hunk
+
+clip-run-without-compact-hunk:
+	test -f $(COMPACT_HUNK_COPY)/rtl/compact/erg_engine.sv
+	sed 's#^rtl/#$(COMPACT_HUNK_COPY)/rtl/#' $(COMPACT_BENCH_FILE_LIST) > $(COMPACT_HUNK_COPY)/files.f
+	@log=$(COMPACT_HUNK_COPY)/b0_clip.log; \
+	poppy sim -f $(COMPACT_HUNK_COPY)/files.f -D REVISION_B0 $(BENCH_SOURCES) $(COMPACT_BENCH_CHECKS) --top $(BENCH_TOP) \
+	  --seed $(BENCH_SEED) --threads $(BENCH_SIM_THREADS) --cache $(COMPACT_HUNK_COPY)/sim-cache \
+	  +test=b0_clip +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	echo "b0_clip without the compact hunk: exit $$?, $$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines"; \
+	if grep -q "$(COMPACT_HUNK_MESSAGE)" $$log \
+	   && [ "$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  grep -m 1 "$(COMPACT_HUNK_MESSAGE)" $$log | sed 's/^/caught: /'; \
+	else \
+	  echo "FAIL: b0_clip does not stop on the copy without the compact hunk"; exit 1; \
+	fi
+
 .DEFAULT_GOAL := $(compact_bench_default_goal)
