@@ -24,10 +24,11 @@ RTL_FILES ?= $(if $(filter compact,$(VARIANT)),$(COMPACT_RTL_FILES),rtl/erg_pkg.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 # RTL_FILES goes to every sub-make, so a derivative's sub-make gets its own
-# list on the command line, and this stops a mixed one.
+# list on the command line, and this stops a mixed one. Revision B0 takes
+# the same list in its patched copy (B0_RTL_DIR, given on the command line).
 ifeq ($(VARIANT),compact)
-ifneq ($(sort $(RTL_FILES)),$(sort $(COMPACT_RTL_FILES)))
-$(error VARIANT=compact needs RTL_FILES="$$(COMPACT_RTL_FILES)")
+ifneq ($(sort $(patsubst $(B0_RTL_DIR)/%,%,$(RTL_FILES))),$(sort $(COMPACT_RTL_FILES)))
+$(error VARIANT=compact needs RTL_FILES="$$(COMPACT_RTL_FILES)", or that list in B0_RTL_DIR)
 endif
 endif
 SDC_FUNC = constraints/$(LEVEL)/func$(GRADE_SUFFIX).sdc

@@ -66,4 +66,89 @@ compact-benches:
 	$(MAKE) --no-print-directory compact-proofs || status=1; \
 	exit $$status
 
+# Revision B0 of the compact engine: the released ECO scripts on the compact
+# A0 databases, in build folders of their own. Its patched RTL is a copy of
+# its own, with the released patches and the compact engine's own hunk, which
+# carries the clip flag in the compact engine's top module.
+COMPACT_B0_RTL_DIR = build/b0-compact
+COMPACT_B0_PATCHES = eco/erg_engine_b0.patch eco/houlton_erg_b0.patch eco/erg_engine_compact_b0.patch
+COMPACT_B0 = RTL_FILES="$(COMPACT_RTL_FILES)" B0_RTL_DIR=$(COMPACT_B0_RTL_DIR) B0_PATCHES="$(COMPACT_B0_PATCHES)"
+COMPACT_B0_ENGINE_MAKE = $(MAKE) LEVEL=erg_engine VARIANT=compact BUILD_DIR=build/erg_engine_compact_b0 \
+                         A0_DIR=build/erg_engine_compact $(COMPACT_B0)
+COMPACT_B0_TOP_MAKE = $(MAKE) LEVEL=houlton_erg VARIANT=compact BUILD_DIR=build/houlton_erg_compact_b0 \
+                      A0_DIR=build/houlton_erg_compact $(COMPACT_B0) \
+                      ENGINE_VIEWS=build/erg_engine_compact_b0/views ENGINE_GDS=build/erg_engine_compact_b0/7_eco_b0.gds
+COMPACT_B0_FLAT = FLAT_DIR=build/flat_compact_b0 FLAT_STAGE=7_eco_b0 \
+                  FLAT_ENGINE_DIR=build/erg_engine_compact_b0 FLAT_TOP_DIR=build/houlton_erg_compact_b0
+
+.PHONY: compact-b0-layouts compact-b0-checks compact-b0-benches compact-b0-flat-timing compact-b0-hunk-test
+
+# both levels by ECO, the base layers against the compact A0, the engine's
+# views from its ECO database, and the proofs of both netlists against the
+# derivative's patched RTL
+compact-b0-layouts:
+	$(COMPACT_B0_ENGINE_MAKE) b0-eco b0-gds b0-base-layers
+	$(COMPACT_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 views
+	$(COMPACT_B0_TOP_MAKE) b0-eco b0-gds b0-base-layers
+	$(COMPACT_B0_ENGINE_MAKE) b0-equiv
+	$(COMPACT_B0_TOP_MAKE) b0-equiv
+
+# B0's project checks on the compact B0 layouts. The chains' lengths come
+# from the compact A0 placement logs.
+compact-b0-checks:
+	python3 flow/update_power_sources.py --check build/houlton_erg_compact_b0/7_eco_b0.def signoff/houlton_erg_compact_b0.toml
+	$(COMPACT_B0_ENGINE_MAKE) CHECK_STAGE=7_eco_b0 check-spares test-spare-budget check-targets check-vt
+	$(COMPACT_B0_TOP_MAKE) CHECK_STAGE=7_eco_b0 check-spares check-targets check-vt check-channels test-lockup-check
+	$(COMPACT_B0_ENGINE_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/erg_engine_compact/logs scan-shift
+	$(COMPACT_B0_TOP_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/houlton_erg_compact/logs \
+	  SCAN_ENGINE_DIR=build/erg_engine_compact_b0 SCAN_ENGINE_LOG_DIR=build/erg_engine_compact/logs scan-shift
+
+# Every bench run that make signoff makes for B0 (the top's sixteen and the
+# engine's twelve, in both simulators at both core periods, the ring-node
+# fault and the four-state run), on the derivative's patched RTL, with the
+# compact clock-enable checks in place of the released ones.
+COMPACT_B0_BENCH = BENCH_DIR=build/bench-compact-b0 B0_RTL_DIR=$(COMPACT_B0_RTL_DIR) B0_PATCHES="$(COMPACT_B0_PATCHES)" \
+                   BENCH_FILE_LIST=tb/houlton_erg_compact.f ENGINE_BENCH_FILE_LIST=tb/erg_engine_compact.f \
+                   BENCH_CHECKS=tb/erg_gate_checks_compact.sv
+compact-b0-benches:
+	status=0; \
+	for period in $(COMPACT_BENCH_PERIODS); do \
+	  $(MAKE) --no-print-directory $(COMPACT_B0_BENCH) BENCH_PERIOD_NS=$$period BENCH_LOG_DIR=build/bench-compact-b0/period-$$period \
+	    bench-b0 bench-engine-b0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory $(COMPACT_B0_BENCH) b0-node-fault || status=1; \
+	$(MAKE) --no-print-directory $(COMPACT_B0_BENCH) xcheck-b0 || status=1; \
+	exit $$status
+
+compact-b0-flat-timing:
+	$(MAKE) $(COMPACT_B0_FLAT) flat-timing
+
+# On a patched copy that lacks the compact hunk, the status block's clip
+# input is left open: B0's clip run must fail there, and the proof of the
+# compact B0 engine's netlist against that copy must not pass. The
+# equivalence checker takes the open input as free, so it cannot prove
+# the difference either, and ends without a verdict.
+COMPACT_B0_HUNK_DIR = build/erg_engine_compact_b0/without-compact-hunk
+COMPACT_B0_HUNK_COPY = $(COMPACT_B0_HUNK_DIR)/copy
+COMPACT_B0_HUNK_MAKE = $(MAKE) --no-print-directory LEVEL=erg_engine VARIANT=compact BUILD_DIR=$(COMPACT_B0_HUNK_DIR)/build \
+                       RTL_FILES="$(addprefix $(COMPACT_B0_HUNK_COPY)/,$(COMPACT_RTL_FILES))" B0_RTL_DIR=$(COMPACT_B0_HUNK_COPY)
+compact-b0-hunk-test: $(COMPACT_B0_HUNK_COPY)/copied
+	$(MAKE) --no-print-directory COMPACT_HUNK_COPY=$(COMPACT_B0_HUNK_COPY) clip-run-without-compact-hunk
+	rm -rf $(COMPACT_B0_HUNK_DIR)/build
+	$(COMPACT_B0_HUNK_MAKE) synth
+	! $(COMPACT_B0_HUNK_MAKE) EQUIV_NETLIST=build/erg_engine_compact_b0/7_eco_b0.proof.v compact-b0-hunk-proof \
+	  > $(COMPACT_B0_HUNK_DIR)/proof.log 2>&1
+	grep "Verdict" $(COMPACT_B0_HUNK_DIR)/proof.log | sed 's/^.*Verdict/Verdict/' | cut -c 1-120
+	grep -q "^equivalence: FAIL" $(COMPACT_B0_HUNK_DIR)/proof.log
+$(COMPACT_B0_HUNK_COPY)/copied: $(COMPACT_B0_PATCHES) $(COMPACT_RTL_FILES)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp -r rtl $(dir $@)
+	for patch in $(filter-out eco/erg_engine_compact_b0.patch,$(COMPACT_B0_PATCHES)); do patch -p1 -d $(dir $@) < $$patch || exit 1; done
+	grep -q clip_event $(dir $@)rtl/erg_status.sv
+	! grep -q clip_event $(dir $@)rtl/compact/erg_engine.sv
+	touch $@
+.PHONY: compact-b0-hunk-proof
+compact-b0-hunk-proof:
+	RTL_FILES="$(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))" $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD_DIR)/equiv
+
 .DEFAULT_GOAL := $(compact_default_goal)
