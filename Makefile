@@ -433,17 +433,44 @@ b0-layouts:
 	$(call b0_engine_make,$(GRADE)) b0-equiv
 	$(call b0_top_make,$(GRADE)) b0-equiv
 
-# The whole sign-off: both levels of A0 to GDS, B0 by ECO on them, both
-# levels of the 1.15 GHz grade to GDS and its B0 by ECO on them, the
-# sign-off command on each of the eight, and the project's own checks; then
-# the compact engine's steps. Every step runs, and the summary names those
-# that failed.
+# The whole sign-off, in two phases. First every layout: both levels of A0
+# to GDS, B0 by ECO on them, the same for the 1.15 GHz grade, and the
+# compact engine's A0 and B0, one level at a time. Then five lanes side by
+# side: the project's own steps (comparisons with earlier releases, checks,
+# scan shift, benches, proofs and flat timing) in one, and the sign-off
+# command on the twelve configurations in four, each run on SIGNOFF_JOBS
+# cores. Every step runs, and the summary names those that failed; each
+# lane's output goes to build/signoff-lanes/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff-summary.txt
+SIGNOFF_JOBS ?= 3
 signoff_step = { echo "== $(1)"; start=$$(date +%s); if $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
                  echo "$(1): $$verdict, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); }
+# The lanes of sign-off runs, of about equal length (one top's run takes
+# about twice an engine's)
+SIGNOFF_LANES = 1 2 3 4
+SIGNOFF_LANE_1 = houlton_erg_b0 erg_engine_b0 erg_engine_compact_b0
+SIGNOFF_LANE_2 = houlton_erg_fast houlton_erg erg_engine_compact
+SIGNOFF_LANE_3 = houlton_erg_fast_b0 erg_engine_fast erg_engine_fast_b0
+SIGNOFF_LANE_4 = houlton_erg_compact houlton_erg_compact_b0 erg_engine
+SIGNOFF_CONFIGS = $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+
+.PHONY: signoff-layouts signoff-project signoff-lanes $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 signoff:
 	mkdir -p build && : > $(SIGNOFF_LOG)
+	failed=0; \
+	$(MAKE) --no-print-directory signoff-layouts || failed=1; \
+	$(MAKE) --no-print-directory signoff-lanes || failed=1; \
+	cat $(SIGNOFF_LOG); \
+	steps=$$(grep -c ': \(pass\|FAIL\), [0-9]* s$$' $(SIGNOFF_LOG)); \
+	echo "$$steps steps, $$(grep -c ': FAIL, ' $(SIGNOFF_LOG)) failed"; \
+	[ $$steps -eq $(words $(SIGNOFF_CONFIGS) $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PROJECT_STEPS)) ] \
+	  || { echo "FAIL: the summary has $$steps steps, not $(words $(SIGNOFF_CONFIGS) $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PROJECT_STEPS))"; failed=1; }; \
+	exit $$failed
+
+# step counts for the summary's check: one word a step
+SIGNOFF_LAYOUT_STEPS = engine top B0 grade-engine grade-top grade-B0 compact compact-B0
+signoff-layouts:
 	failed=0; \
 	$(call signoff_step,engine layout,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views); \
 	$(call signoff_step,top layout,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds); \
@@ -451,6 +478,29 @@ signoff:
 	$(call signoff_step,grade engine layout,$(FAST_ENGINE_MAKE) gds views); \
 	$(call signoff_step,grade top layout,$(FAST_TOP_MAKE) gds); \
 	$(call signoff_step,grade B0 layouts,$(MAKE) GRADE=fast b0-layouts); \
+	$(call signoff_step,compact layouts,$(MAKE) compact-layouts); \
+	$(call signoff_step,compact B0 layouts,$(MAKE) compact-b0-layouts); \
+	exit $$failed
+
+signoff-lanes:
+	mkdir -p build/signoff-lanes
+	$(MAKE) --no-print-directory -j $(words project $(SIGNOFF_LANES)) signoff-project $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+
+$(addprefix signoff-lane-,$(SIGNOFF_LANES)): signoff-lane-%:
+	failed=0; \
+	for config in $(SIGNOFF_LANE_$*); do \
+	  $(call signoff_step,sign-off $$config,signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); \
+	done > build/signoff-lanes/lane-$*.log 2>&1; \
+	exit $$failed
+
+SIGNOFF_PROJECT_STEPS = 1.2 power grade-power engine top engine-scan top-scan grade-engine grade-top grade-engine-scan \
+                        grade-top-scan grade-B0-engine grade-B0-top grade-B0-engine-scan grade-B0-top-scan bench-A0 bench-B0 \
+                        engine-bench bench-periods node-fault gate-faults overrun lint four-state grade-four-state \
+                        grade-B0-bench grade-B0-four-state flat grade-flat grade-B0-flat 1.3 \
+                        compact-checks compact-benches compact-flat compact-B0-checks compact-B0-benches compact-B0-flat \
+                        compact-B0-hunk
+signoff-project:
+	{ failed=0; \
 	$(call signoff_step,grade layouts against release 1.2,$(MAKE) compare-1.2); \
 	$(call signoff_step,power sources,python3 flow/update_power_sources.py --check build/houlton_erg/5_final.def signoff/houlton_erg.toml signoff/houlton_erg_b0.toml); \
 	$(call signoff_step,grade power sources,python3 flow/update_power_sources.py --check build/houlton_erg_fast/5_final.def signoff/houlton_erg_fast.toml signoff/houlton_erg_fast_b0.toml); \
@@ -483,49 +533,54 @@ signoff:
 	$(call signoff_step,grade flat timing,$(MAKE) GRADE=fast flat-timing); \
 	$(call signoff_step,grade B0 flat timing,$(MAKE) GRADE=fast FLAT_DIR=build/flat_fast_b0 FLAT_STAGE=7_eco_b0 \
 	  FLAT_ENGINE_DIR=build/erg_engine_fast_b0 FLAT_TOP_DIR=build/houlton_erg_fast_b0 flat-timing); \
-	$(call signoff_step,sign-off erg_engine,signoff run signoff/erg_engine.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off houlton_erg,signoff run signoff/houlton_erg.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off erg_engine B0,signoff run signoff/erg_engine_b0.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off houlton_erg B0,signoff run signoff/houlton_erg_b0.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off erg_engine_fast,signoff run signoff/erg_engine_fast.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off houlton_erg_fast,signoff run signoff/houlton_erg_fast.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off erg_engine_fast B0,signoff run signoff/erg_engine_fast_b0.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off houlton_erg_fast B0,signoff run signoff/houlton_erg_fast_b0.toml $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,grade B0 layouts against release 1.3,$(MAKE) compare-1.3); \
-	$(compact_steps) \
-	cat $(SIGNOFF_LOG); exit $$failed
+	$(compact_project_steps) \
+	exit $$failed; } > build/signoff-lanes/project.log 2>&1
 
-# The compact engine's steps, at the end of make signoff and alone in make
-# signoff-compact: both levels to GDS, the project's checks on them, every
-# bench run, the clock-gate faults and the arithmetic proofs, flat timing and
-# the sign-off command on both configurations, the engine's first.
-compact_steps = \
-	$(call signoff_step,compact layouts,$(MAKE) compact-layouts); \
+# The compact engine's steps. In make signoff, its layouts join the first
+# phase, its project steps the project's lane and its four sign-off runs the
+# lanes of runs. make signoff-compact runs them alone, one at a time: both
+# revisions' layouts, the project's checks on them, every bench run, the
+# clock-gate faults and the arithmetic proofs, flat timing, the proof that
+# fails without the compact B0 hunk, and the sign-off command on the four
+# configurations, each engine's before its top's.
+compact_project_steps = \
 	$(call signoff_step,compact checks,$(MAKE) compact-checks); \
 	$(call signoff_step,compact benches and proofs,$(MAKE) compact-benches); \
 	$(call signoff_step,compact flat timing,$(MAKE) compact-flat-timing); \
-	$(call signoff_step,sign-off erg_engine_compact,signoff run signoff/erg_engine_compact.toml $(SIGNOFF_FLAGS)); \
-	$(call signoff_step,sign-off houlton_erg_compact,signoff run signoff/houlton_erg_compact.toml $(SIGNOFF_FLAGS));
+	$(call signoff_step,compact B0 checks,$(MAKE) compact-b0-checks); \
+	$(call signoff_step,compact B0 benches,$(MAKE) compact-b0-benches); \
+	$(call signoff_step,compact B0 flat timing,$(MAKE) compact-b0-flat-timing); \
+	$(call signoff_step,compact B0 proof without the compact hunk,$(MAKE) compact-b0-hunk-test);
+COMPACT_CONFIGS = erg_engine_compact houlton_erg_compact erg_engine_compact_b0 houlton_erg_compact_b0
 .PHONY: signoff-compact
 signoff-compact: SIGNOFF_LOG = build/signoff-compact-summary.txt
 signoff-compact:
 	mkdir -p build && : > $(SIGNOFF_LOG)
 	failed=0; \
-	$(compact_steps) \
+	$(call signoff_step,compact layouts,$(MAKE) compact-layouts); \
+	$(call signoff_step,compact B0 layouts,$(MAKE) compact-b0-layouts); \
+	$(compact_project_steps) \
+	for config in $(COMPACT_CONFIGS); do \
+	  $(call signoff_step,sign-off $$config,signoff run signoff/$$config.toml $(SIGNOFF_FLAGS)); \
+	done; \
 	cat $(SIGNOFF_LOG); exit $$failed
 
-# Release: the sign-off command's release bars on every level of both
-# revisions of both grades, which also compare the figures with the committed record, so
-# it follows a make signoff SIGNOFF_FLAGS=--record whose record is committed.
-.PHONY: release
-# RELEASE_CONFIGS takes a subset, so that two halves may run side by side on
-# cores of their own (RELEASE_FLAGS=-j N).
-RELEASE_CONFIGS ?= erg_engine houlton_erg erg_engine_b0 houlton_erg_b0 erg_engine_fast houlton_erg_fast \
-                   erg_engine_fast_b0 houlton_erg_fast_b0
+# Release: the sign-off command's release bars on all twelve configurations,
+# which also compare the figures with the committed record, so it follows a
+# make signoff SIGNOFF_FLAGS=--record whose record is committed. The runs
+# go in the sign-off lanes, side by side; RELEASE_CONFIGS takes a subset.
+.PHONY: release $(addprefix release-lane-,$(SIGNOFF_LANES))
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 release:
+	mkdir -p build
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(addprefix release-lane-,$(SIGNOFF_LANES))
+
+$(addprefix release-lane-,$(SIGNOFF_LANES)): release-lane-%:
 	status=0; \
-	for config in $(RELEASE_CONFIGS); do \
-	  signoff run signoff/$$config.toml --release $(RELEASE_FLAGS) --out build/signoff/release-$$config > build/release-$$config.log 2>&1 || status=1; \
+	for config in $(filter $(RELEASE_CONFIGS),$(SIGNOFF_LANE_$*)); do \
+	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out build/signoff/release-$$config \
+	    > build/release-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/release-$$config.log; \
 	done; \
 	exit $$status
