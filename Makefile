@@ -172,7 +172,14 @@ HANDOFF_FILES = $(HANDOFF_GDS):$(DESIGN_TOP).gds $(VIEW_DIR)/$(DESIGN_TOP).lef:$
                 $(foreach lib,$(HANDOFF_LIBS),$(lib):$(notdir $(lib))) \
                 $(BUILD_DIR)/$(HANDOFF_STAGE).v:$(DESIGN_TOP).v $(BUILD_DIR)/$(HANDOFF_STAGE).spef:$(DESIGN_TOP).spef \
                 $(SDC_FUNC):$(DESIGN_TOP).func.sdc $(SDC_SCAN):$(DESIGN_TOP).scan.sdc \
-                $(foreach sdc,$(HANDOFF_SDC_SOURCES),$(sdc):$(sdc))
+                $(foreach sdc,$(HANDOFF_SDC_SOURCES),$(sdc):$(sdc)) \
+                $(foreach script,$(HANDOFF_ECO_SCRIPTS),$(script):eco/$(notdir $(script))) \
+                $(foreach patch,$(B0_PATCHES),$(patch):eco/$(notdir $(patch))) \
+                $(HANDOFF_PIN_ORDER):pin_order/$(notdir $(HANDOFF_PIN_ORDER))
+# The ECO scripts and patches of B0, which A0's views go with as well, and
+# the pin order: the top's file, or the engine's settings with its pin groups
+HANDOFF_ECO_SCRIPTS = flow/stages/7_eco_b0.tcl flow/$(LEVEL)/eco_b0.tcl
+HANDOFF_PIN_ORDER = $(if $(filter houlton_erg,$(LEVEL)),flow/pin_order.txt,flow/erg_engine/settings.tcl)
 handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DIR)/$(HANDOFF_STAGE).v $(BUILD_DIR)/$(HANDOFF_STAGE).spef
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for pair in $(HANDOFF_FILES); do \
@@ -184,9 +191,10 @@ handoff: $(HANDOFF_GDS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(BUILD_DI
 	{ echo "$(DESIGN_TOP), revision $(HANDOFF_REVISION), from layout stage $(HANDOFF_STAGE)"; \
 	  $(if $(GRADE),echo "speed grade $(GRADE): $(DESIGN_TOP).func.sdc sources $(HANDOFF_SDC_SOURCES)$(comma) copied here under constraints/";) \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
-	  echo "ECO scripts: flow/stages/7_eco_b0.tcl, flow/$(LEVEL)/eco_b0.tcl"; \
-	  echo "patches: $(B0_PATCHES)"; \
-	  echo "pin order: flow/pin_order.txt (top), flow/erg_engine/settings.tcl pin_groups (engine)"; \
+	  echo "ECO scripts: flow/stages/7_eco_b0.tcl, flow/$(LEVEL)/eco_b0.tcl (copied under eco/)"; \
+	  echo "patches: $(B0_PATCHES) (copied under eco/)"; \
+	  echo "pin order: flow/pin_order.txt (top), flow/erg_engine/settings.tcl pin_groups (engine); this level's under pin_order/"; \
+	  $(if $(VARIANT),echo "engine variant $(VARIANT): RTL $(filter rtl/$(VARIANT)/%,$(RTL_FILES))";) \
 	  echo "integration: doc/integration.rst"; } > $(HANDOFF_DIR)/NOTES.txt
 	ls $(HANDOFF_DIR)
 
@@ -201,8 +209,15 @@ handoff-all:
 	$(FAST_TOP_MAKE) VIEW_STAGE=5_final HANDOFF_REVISION=a0-fast views handoff
 	$(FAST_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-fast views handoff
 	$(FAST_B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-fast views handoff
-	$(COMPACT_ENGINE_MAKE) HANDOFF_REVISION=a0-compact handoff
-	$(COMPACT_TOP_MAKE) VIEW_STAGE=5_final HANDOFF_REVISION=a0-compact views handoff
+	$(MAKE) handoff-compact
+
+# both revisions of the compact engine and its top
+.PHONY: handoff-compact
+handoff-compact:
+	$(COMPACT_ENGINE_MAKE) B0_PATCHES="$(COMPACT_B0_PATCHES)" HANDOFF_REVISION=a0-compact handoff
+	$(COMPACT_TOP_MAKE) B0_PATCHES="$(COMPACT_B0_PATCHES)" VIEW_STAGE=5_final HANDOFF_REVISION=a0-compact views handoff
+	$(COMPACT_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-compact views handoff
+	$(COMPACT_B0_TOP_MAKE) VIEW_STAGE=7_eco_b0 HANDOFF_REVISION=b0-compact views handoff
 
 # layout picture
 PICTURE_STAGE ?= 2_place
