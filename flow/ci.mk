@@ -44,13 +44,17 @@ ci-fast-layout:
 	  place check-targets test-released-pins
 	signoff run signoff/erg_engine_fast.toml --early build/erg_engine_fast/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine_fast
 
-# the compact engine: lock, design and bench of both levels, its clock-gate
+# the compact engine: lock, design and bench of both levels, lock and
+# design of both levels of its B0 on their patched RTL, its clock-gate
 # faults, and the engine through placement with the flow's checks, an
 # equivalence proof of the placed netlist and its early constraint run
 .PHONY: ci-compact
 ci-compact:
 	signoff run signoff/houlton_erg_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-houlton_erg_compact
 	signoff run signoff/erg_engine_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-erg_engine_compact
+	$(COMPACT_B0_ENGINE_MAKE) b0-rtl
+	signoff run signoff/houlton_erg_compact_b0.toml --only lock,design --out $(SIGNOFF_OUT)/ci-houlton_erg_compact_b0
+	signoff run signoff/erg_engine_compact_b0.toml --only lock,design --out $(SIGNOFF_OUT)/ci-erg_engine_compact_b0
 	$(MAKE) gate-mutants-compact
 	$(COMPACT_ENGINE_MAKE) place
 	$(COMPACT_ENGINE_MAKE) check check-targets test-checks equiv
