@@ -450,27 +450,26 @@ b0-layouts:
 
 # The whole sign-off, in two phases. First every layout: both levels of A0
 # to GDS, B0 by ECO on them, the same for the 1.15 GHz grade, and the
-# compact engine's A0 and B0, one level at a time. Then five lanes side by
-# side: the project's own steps (comparisons with earlier releases, checks,
-# scan shift, benches, proofs and flat timing) in one, and the sign-off
-# command on the twelve configurations in four, each run on SIGNOFF_JOBS
-# cores. Every step runs, and the summary names those that failed; each
-# lane's output goes to build/signoff-lanes/.
+# compact engine's A0 and B0, one level at a time. Then the project's own
+# steps (comparisons with earlier releases, checks, scan shift, benches,
+# proofs and flat timing) in one lane, side by side with the sign-off
+# command on the twelve configurations, SIGNOFF_RUNS runs at a time on
+# SIGNOFF_JOBS cores each. A top's run starts once its engine's run has
+# ended, since the top's levels check takes only an engine GDS that a run
+# of the engine has judged. Every step runs, and the summary names those
+# that failed; each lane's and run's output goes to build/signoff-lanes/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = build/signoff-summary.txt
 SIGNOFF_JOBS ?= 3
+SIGNOFF_RUNS ?= 4
 signoff_step = { echo "== $(1)"; start=$$(date +%s); if $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
                  echo "$(1): $$verdict, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); }
-# The lanes of sign-off runs, of about equal length (one top's run takes
-# about twice an engine's)
-SIGNOFF_LANES = 1 2 3 4
-SIGNOFF_LANE_1 = houlton_erg_b0 erg_engine_b0 erg_engine_compact_b0
-SIGNOFF_LANE_2 = houlton_erg_fast houlton_erg erg_engine_compact
-SIGNOFF_LANE_3 = houlton_erg_fast_b0 erg_engine_fast erg_engine_fast_b0
-SIGNOFF_LANE_4 = houlton_erg_compact houlton_erg_compact_b0 erg_engine
-SIGNOFF_CONFIGS = $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+SIGNOFF_ENGINES = erg_engine erg_engine_b0 erg_engine_fast erg_engine_fast_b0 erg_engine_compact erg_engine_compact_b0
+SIGNOFF_TOPS = $(patsubst erg_engine%,houlton_erg%,$(SIGNOFF_ENGINES))
+SIGNOFF_CONFIGS = $(SIGNOFF_ENGINES) $(SIGNOFF_TOPS)
+SIGNOFF_RUN_TARGETS = $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-.PHONY: signoff-layouts signoff-project signoff-lanes $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+.PHONY: signoff-layouts signoff-project signoff-lanes $(SIGNOFF_RUN_TARGETS)
 signoff:
 	mkdir -p build && : > $(SIGNOFF_LOG)
 	failed=0; \
@@ -499,14 +498,15 @@ signoff-layouts:
 
 signoff-lanes:
 	mkdir -p build/signoff-lanes
-	$(MAKE) --no-print-directory -j $(words project $(SIGNOFF_LANES)) signoff-project $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+	$(MAKE) --no-print-directory -j $$(( $(SIGNOFF_RUNS) + 1 )) signoff-project $(SIGNOFF_RUN_TARGETS)
 
-$(addprefix signoff-lane-,$(SIGNOFF_LANES)): signoff-lane-%:
+# A run's target ends well whatever its verdict, so that its top still
+# runs; the summary keeps the verdict.
+$(SIGNOFF_RUN_TARGETS): signoff-run-%:
 	failed=0; \
-	for config in $(SIGNOFF_LANE_$*); do \
-	  $(call signoff_step,sign-off $$config,signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); \
-	done > build/signoff-lanes/lane-$*.log 2>&1; \
-	exit $$failed
+	$(call signoff_step,sign-off $*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) > build/signoff-lanes/$*.log 2>&1
+
+$(foreach top,$(SIGNOFF_TOPS),$(eval signoff-run-$(top): signoff-run-$(patsubst houlton_erg%,erg_engine%,$(top))))
 
 SIGNOFF_PROJECT_STEPS = 1.2 power grade-power engine top engine-scan top-scan grade-engine grade-top grade-engine-scan \
                         grade-top-scan grade-B0-engine grade-B0-top grade-B0-engine-scan grade-B0-top-scan bench-A0 bench-B0 \
@@ -554,7 +554,7 @@ signoff-project:
 
 # The compact engine's steps. In make signoff, its layouts join the first
 # phase, its project steps the project's lane and its four sign-off runs the
-# lanes of runs. make signoff-compact runs them alone, one at a time: both
+# runs beside it. make signoff-compact runs them alone, one at a time: both
 # revisions' layouts, the project's checks on them, every bench run, the
 # clock-gate faults and the arithmetic proofs, flat timing, the proof that
 # fails without the compact B0 hunk, and the sign-off command on the four
@@ -584,21 +584,20 @@ signoff-compact:
 # Release: the sign-off command's release bars on all twelve configurations,
 # which also compare the figures with the committed record, so it follows a
 # make signoff SIGNOFF_FLAGS=--record whose record is committed. The runs
-# go in the sign-off lanes, side by side; RELEASE_CONFIGS takes a subset.
-.PHONY: release $(addprefix release-lane-,$(SIGNOFF_LANES))
+# go side by side as in make signoff, each top after its engine;
+# RELEASE_CONFIGS takes a subset.
 RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
+RELEASE_RUN_TARGETS = $(addprefix release-run-,$(SIGNOFF_CONFIGS))
+.PHONY: release $(RELEASE_RUN_TARGETS)
 release:
 	mkdir -p build
-	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(addprefix release-lane-,$(SIGNOFF_LANES))
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RUNS) $(addprefix release-run-,$(RELEASE_CONFIGS))
 
-$(addprefix release-lane-,$(SIGNOFF_LANES)): release-lane-%:
-	status=0; \
-	for config in $(filter $(RELEASE_CONFIGS),$(SIGNOFF_LANE_$*)); do \
-	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out build/signoff/release-$$config \
-	    > build/release-$$config.log 2>&1 || status=1; \
-	  tail -n 1 build/release-$$config.log; \
-	done; \
-	exit $$status
+$(RELEASE_RUN_TARGETS): release-run-%:
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS) $(RELEASE_FLAGS) --out build/signoff/release-$* \
+	  > build/release-$*.log 2>&1; status=$$?; tail -n 1 build/release-$*.log; exit $$status
+
+$(foreach top,$(SIGNOFF_TOPS),$(eval release-run-$(top): $(if $(filter $(patsubst houlton_erg%,erg_engine%,$(top)),$(RELEASE_CONFIGS)),release-run-$(patsubst houlton_erg%,erg_engine%,$(top)))))
 
 # Proof that the top never raises an engine's overrun, and the same proof on
 # a timer that aligns at once, which must not pass
