@@ -11,6 +11,7 @@ include flow/lint.mk
 include flow/ci.mk
 include flow/compact.mk
 include formal/compact.mk
+include flow/power.mk
 
 # engine derivative: empty for the released engine, compact for the engine
 # whose butterfly product arrays also compute the leakage kernel
