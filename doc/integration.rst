@@ -29,6 +29,10 @@ File                        Content
 ``LEVEL.spef``              Parasitics of the routed layout
 ``LEVEL.func.sdc``          Constraints of the functional mode
 ``LEVEL.scan.sdc``          Constraints of scan shift
+``eco/``                    B0's ECO scripts (the stage and the level's
+                            edits) and the patches of B0's RTL
+``pin_order/``              The level's pin order: ``pin_order.txt`` at the
+                            top, the engine's settings with its pin groups
 ``NOTES.txt``               Revision, layout stage, commit, and the ECO
                             scripts, patches and pin-order file behind it
 ``SHA256SUMS``              Checksum of each file above as it was built;
@@ -282,11 +286,46 @@ order, clocks and port budgets, in a smaller outline: 123.71 x 121.77 um
 for the engine and 559.44 x 279.99 um for its top (``houlton_erg_compact``),
 both still 2:1 at the top with the converter pins on the south edge in
 ``flow/pin_order.txt``'s order and the ring, clock, reset and scan pins on
-the west edge. It is not released, and it is not a drop-in for A0: its
-engine LEF has a different outline and pin positions, and its top a smaller
-die. ``make handoff-all`` writes its views under
-``build/handoff/a0-compact/LEVEL``, with the same files as A0's. The compact
-top must take the compact engine's GDS and Liberty.
+the west edge. It is not a drop-in for A0: its engine LEF has a different
+outline and pin positions, and its top a smaller die in which the engines
+stand at other places, still in two rows of four (channels of 11.93 um
+between the engines of a row and 11.88 um between the rows). The top's pins, pin order and port timing are
+A0's, so the chip's floorplan keeps its converter, ring and clock
+connections, but it must make room for the compact top's outline rather
+than A0's. The top's RTL is A0's; the compact engine's is ``rtl/compact/``
+over the released files that it shares.
+
+Revision B0 of the compact engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact B0 is A0's metal change on the compact engine's routed
+databases, so the compact A0 and B0 share every base mask, as A0 and B0
+do. ``make compact-b0-layouts`` runs the released ECO scripts, unchanged,
+on ``build/erg_engine_compact`` and ``build/houlton_erg_compact``: the
+engine takes a spare flop and four spare gates of its status group for the
+clip flag, and the top moves the timer's loads onto ``accept_any`` with no
+cell. The derivative's patched RTL (``build/b0-compact``) is A0's B0
+patches plus ``eco/erg_engine_compact_b0.patch``, which carries the clip
+flag into the compact engine's own top module; both B0 netlists are proved
+equal to it. The compact B0 top is built on the compact B0 engine's views.
+
+==============================  ==================================================
+Folder                          Views
+==============================  ==================================================
+``a0-compact/erg_engine``       Compact A0 engine
+``a0-compact/houlton_erg``      Compact A0 top; its GDS merges the compact A0
+                                engine
+``b0-compact/erg_engine``       Compact B0 engine
+``b0-compact/houlton_erg``      Compact B0 top; its GDS merges the compact B0
+                                engine
+==============================  ==================================================
+
+``make handoff-all`` (or ``make handoff-compact`` alone) writes the four
+folders, with the same files as the others; their ``eco/`` holds the
+derivative's three patches. The compact top must take the compact engine's
+GDS and Liberty of its own revision, never A0's or another revision's. A
+chip built on the compact A0 base masks takes the compact B0 as a metal
+respin, with outlines, pins and port budgets unchanged.
 
 The compact engine draws about 0.9 mW more than A0's at the workload, and
 its own static drop is 0.38% (A0's 0.23%), within the engine's 1.0% share.

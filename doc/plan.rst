@@ -659,6 +659,36 @@ released kernel's, now work through the passes, together with their
 operand registers. Leakage is about 2% lower. Power and drop remain estimates,
 because the SRAM has a typical view only.
 
+``make power-compare`` splits both engines' sign-off power by module and
+gated clock branch:
+
+===========================================  ========  ========  ==========
+Part (mW)                                    Released  Compact   Difference
+===========================================  ========  ========  ==========
+Product arrays (3)                           1.374     3.023     +1.648
+Leakage kernel                               1.210     none      -1.210
+Butterfly's registers, selection and adder   0.449     0.830     +0.381
+Twiddle lookups                              0.219     0.325     +0.106
+Clock tree buffers                           1.402     1.569     +0.167
+Target pass without kernel and ramp          0.578     0.425     -0.153
+Spare cells                                  0.196     0.138     -0.058
+Banks and the rest                           11.624    11.607    -0.017
+Engine                                       17.052    17.916    +0.865
+===========================================  ========  ========  ==========
+
+The arrays' gates pass 55.3% of the ``core_clk`` edges, against 22.0% in
+the released engine, and each array keeps the whole 38-bit product in its
+second stage. Their pass work costs about 1.65 mW where the kernel drew
+1.21 mW. Two parts of it do no work in a pass: the twiddle lookups clock
+their fold and table stages, although a pass only reads the value
+registers that hold the taps (up to 0.15 mW with their tree), and the
+arrays' output registers ``y`` clock although nothing reads them in a pass
+(about 0.11 mW with their tree). Gating both to the transform alone would
+recover about 0.26 mW. The rest, about 0.6 mW, is the cost of the wider
+arrays, the operand selection and the three-term adder, and stays with the
+sharing. ``runs/compact_power.rst`` has the tables by class, component and
+gate.
+
 RTL freeze of the compact engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -672,7 +702,38 @@ Level                     Die (um)            Area (um2)    Utilization
 ``houlton_erg_compact``   559.44 x 279.99     156,637       80.3%
 ========================  ==================  ============  ===========
 
-The specification's limits for the derivative still hold the released die
-areas as ceilings, and the die-area goals of these outlines join them once
-it sets them. From here on, an RTL change of the compact engine needs a
+The specification's limits for the derivative now hold these outlines as
+die-area goals: the engine at most 15,200 um2 and the top at most
+158,500 um2. From here on, an RTL change of the compact engine needs a
 reason from a report, a review or a failing test.
+
+Revision B0 of the compact engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip built on the compact engine's base masks must take the two
+test-procedure changes as a metal respin too, so the derivative gets A0's
+B0 by the released ECO scripts on its own routed databases, under B0's
+budgets and the derivative's limits. The B0 patch edits the released
+engine's top module, and the derivative has its own copy of that module,
+so its patched RTL carries the same hunk in ``rtl/compact/erg_engine.sv``
+(``eco/erg_engine_compact_b0.patch``), and both B0 netlists are proved
+against that RTL. The compact engine has no placement region for its
+status register, but its status group's spares stand 1.3 to 14.3 um from
+the flag's nets, within reach.
+
+=====================================  ==============  =======================
+Item                                   Budget          Compact B0
+=====================================  ==============  =======================
+Engine spares in use                   1 flop and      1 flop and 4 gates
+                                       10 gates
+Top spares in use                      20 gates        none
+Clip flag's paths, setup at SS         0 ps            +254.2 ps
+Clip flag's paths, hold at FF          0 ps            +47.1 ps
+Timer's accept path, setup at SS       0 ps            +205.6 ps
+Timer's accept path, hold at FF        0 ps            +40.4 ps
+Die area, engine and top               15,200 and      15,065 and 156,638 um2
+                                       158,500 um2     (A0's, frozen)
+=====================================  ==============  =======================
+
+The path figures are the ECO stage's, on extracted wires
+(``runs/compact_b0.rst``).
