@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second set of cases (S1 to S6) came
 from a later reading of the plan, S7 to S10 from a reading of release
 1.0, G1 to G5 from the plan of the 1.15 GHz grade, F1 to F7 from the
-work on the grade's B0, and K1 and K2 from the plan of the compact engine.
+work on the grade's B0, K1 and K2 from the plan of the compact engine, and
+F8 to F12 from the compact engine's B0 and release 1.4.
 Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
@@ -381,3 +382,50 @@ test or run that covers the case; where that does not exist yet, it says so.
      - ``make check-targets`` on the compact engine: 51.9% planned and 52.5%
        routed, core 121.55 x 119.61 um. ``make check-channels`` on the
        compact top: 559.4 x 280.0 um, 2.00:1, channels 11.93 and 11.88 um.
+   * - F8
+     - Without its own hunk, the compact engine's top module leaves the status
+       block's new clip input open. The proof of the compact B0 netlist
+       against such a copy ends INCONCLUSIVE rather than failing, because the
+       equivalence checker takes an open input as free. A missed B0 hunk in
+       one of the derivative's own modules would then rest on a proof that
+       merely did not pass.
+     - medium
+     - B0's clip run is the check that sees it: on that copy it reads STATUS
+       bit 3 as X and stops. The compact B0 netlists must prove EQUIVALENT
+       against the full patched RTL, and no other verdict passes.
+     - ``make compact-b0-hunk-test``, a step of ``make signoff``: 41 BENCH
+       FAIL lines on the copy without the hunk, and the proof against it
+       INCONCLUSIVE (``runs/compact_b0.rst``).
+   * - F9
+     - The first scheme of a parallel ``make signoff`` put the twelve runs in
+       four fixed lanes, where ``houlton_erg_b0`` ran ahead of
+       ``erg_engine_b0``. Its ``levels`` check would fail as in F6.
+     - low
+     - Each run is a make target, and each top's run depends on its
+       engine's. ``make release`` keeps the same order.
+     - The clean ``make signoff`` of release 1.4 (``runs/release_1_4.rst``).
+   * - F10
+     - The hand-off folders named B0's ECO scripts and the pin-order file in
+       ``NOTES.txt`` but did not hold them, though both are to be handed
+       over with each revision.
+     - medium
+     - Every hand-off folder carries the ECO scripts and patches under
+       ``eco/`` and the level's pin order under ``pin_order/``, listed in
+       ``SHA256SUMS`` and checked once copied.
+     - ``make handoff-all``, with ``make handoff-compact`` for the four
+       compact folders.
+   * - F11
+     - The compact engine clocks its twiddle lookups' fold and table stages
+       and its arrays' output registers through the passes, where nothing
+       reads them: about 0.26 mW of its extra 0.865 mW.
+     - low
+     - None in release 1.4, which takes no RTL change. Gating both to the
+       transform would recover it (``doc/plan.rst``, Compact engine, Power).
+     - ``make power-compare`` (``runs/compact_power.rst``).
+   * - F12
+     - The Makefile's guard against a mixed compact file list also refused
+       the compact list inside a B0 copy, so the compact B0 netlists could
+       not be proved against their patched RTL.
+     - low
+     - The guard takes the compact list inside ``B0_RTL_DIR`` as well.
+     - ``make compact-b0-layouts``: both compact B0 netlists EQUIVALENT.
