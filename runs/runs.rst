@@ -299,6 +299,24 @@ named in the first column.
      - 
      - 0
      - 7,277 own cells
+   * - ``compact_b0`` E2
+     - erg_engine_compact_b0
+     - ECO, routed, extracted
+     - +21.0; changed paths +254.2
+     - 0
+     - +7.9; changed paths +47.1
+     - 
+     - 0
+     - compact A0's cells; 1 spare flop and 4 spare gates in use
+   * - ``compact_b0`` E2
+     - houlton_erg_compact_b0
+     - ECO, routed, extracted
+     - 0.0 at latches, +109.9 past them; changed path +205.6
+     - 0
+     - +8.8; changed path +40.4
+     - 
+     - 0
+     - compact A0's cells; no spare in use
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +568,13 @@ named in the first column.
      - +8.8
      - 1.25%
      - 26.5
+   * - ``compact_b0`` S11
+     - erg_engine_compact_b0
+     - SIGNOFF PASS, recorded (working build, 4 cores)
+     - +26.9
+     - +7.7
+     - 0.38%
+     - 28.6
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in

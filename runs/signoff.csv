@@ -47,6 +47,22 @@ erg_engine_compact,setup_slack_ns,0.026855
 erg_engine_compact,synth_cells,25594
 erg_engine_compact,timed_endpoints,19060
 erg_engine_compact,wire_length_um,228432
+erg_engine_compact_b0,bench_echo_samples_per_kcycle,1000
+erg_engine_compact_b0,bench_latency_cycles,8430
+erg_engine_compact_b0,bench_targets_per_symbol,4
+erg_engine_compact_b0,cell_area_um2,4559.46
+erg_engine_compact_b0,core_area_um2,14539.1
+erg_engine_compact_b0,die_area_um2,15064.7
+erg_engine_compact_b0,excepted_endpoints,40
+erg_engine_compact_b0,exceptions,14
+erg_engine_compact_b0,hold_slack_ns,0.007676
+erg_engine_compact_b0,max_delays_ns,10.943
+erg_engine_compact_b0,period_ns,0.943
+erg_engine_compact_b0,power_mw,17.9163
+erg_engine_compact_b0,setup_slack_ns,0.026855
+erg_engine_compact_b0,synth_cells,25400
+erg_engine_compact_b0,timed_endpoints,19064
+erg_engine_compact_b0,wire_length_um,228491
 erg_engine_fast,bench_echo_samples_per_kcycle,1000
 erg_engine_fast,bench_latency_cycles,8430
 erg_engine_fast,bench_targets_per_symbol,4
