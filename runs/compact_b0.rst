@@ -148,3 +148,35 @@ Its figures equal S9's except the synthesized cells of the patched RTL
 (25,400 against 25,594), the timed and excepted endpoints (19,064 and 40
 against 19,060 and 36, the flag's flop and its synchronizer) and the wire
 length (228,491 against 228,432 um).
+
+S12, ``houlton_erg_compact_b0``, in the clean build of release 1.4
+(``runs/release_1_4.rst``) on layouts equal to E2's, after that build's own
+run of the compact B0 engine had passed: SIGNOFF PASS, 30 passed, recorded,
+in 62 minutes beside seven other runs. Setup 0.0 ps at the lockup latches,
+which borrow (the flow's +109.9 ps past them stands, as at the compact A0),
+hold +8.8 ps at FF (between two target table registers of one chain), drop
+1.25% at ``u_engine0``, 146.3 mW over all levels, die 156,638 um2 against
+the goal of at most 158,500 um2. ``levels`` read the compact B0 engine's
+PASS on the same GDS, and ``frozen`` found no change and 2 nets rerouted::
+
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS houlton_erg_compact_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal S10's except the synthesized cells of the patched RTL
+(7,290 against 7,277) and the power over all levels (146.293 against
+146.289 mW). Its six surviving mutants are S10's (12, 19, 90, 92, 99 and
+104), which the compact clock-enable checks and the overrun proof on the
+compact files cover.
+
+The clean build's run of the compact B0 engine gave S11's figures, equal to
+the last digit of the record.
+
+Five mutants survive S11's draw: the four of S9 (3, 6, 22 and 104, which
+the compact clock-enable checks and the overrun proof on the compact files
+cover, ``runs/compact_first_pass.rst``) and 95, the ring node's
+``in_frame`` stuck at 1, which every B0 draw keeps because B0's sign-off
+bench leaves ``engine_nodes`` out. The node-fault run of ``make
+compact-b0-benches`` writes that fault into a copy of the compact B0 RTL
+and sees ``engine_nodes`` fail on it::
+
+    caught: BENCH FAIL cycle 2965 ring edge 140: SCRATCH after frames of one to three bytes of node 1 reads 00, expected 1b under mask ff

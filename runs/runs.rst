@@ -575,6 +575,13 @@ named in the first column.
      - +7.7
      - 0.38%
      - 28.6
+   * - ``compact_b0`` S12
+     - houlton_erg_compact_b0
+     - SIGNOFF PASS, recorded (clean build of release 1.4, 3 cores)
+     - 0.0 at latches
+     - +8.8
+     - 1.25%
+     - 62.8
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in

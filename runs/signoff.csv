@@ -143,6 +143,22 @@ houlton_erg_compact,setup_slack_ns,0
 houlton_erg_compact,synth_cells,7277
 houlton_erg_compact,timed_endpoints,13974
 houlton_erg_compact,wire_length_um,198447
+houlton_erg_compact_b0,bench_echo_samples_per_kcycle,1000
+houlton_erg_compact_b0,bench_latency_cycles,8430
+houlton_erg_compact_b0,bench_targets_per_symbol,4
+houlton_erg_compact_b0,cell_area_um2,2118.98
+houlton_erg_compact_b0,core_area_um2,153030
+houlton_erg_compact_b0,die_area_um2,156638
+houlton_erg_compact_b0,excepted_endpoints,2296
+houlton_erg_compact_b0,exceptions,14
+houlton_erg_compact_b0,hold_slack_ns,0.008815
+houlton_erg_compact_b0,max_delays_ns,10.943
+houlton_erg_compact_b0,period_ns,0.943
+houlton_erg_compact_b0,power_mw,146.293
+houlton_erg_compact_b0,setup_slack_ns,0
+houlton_erg_compact_b0,synth_cells,7290
+houlton_erg_compact_b0,timed_endpoints,13974
+houlton_erg_compact_b0,wire_length_um,198447
 houlton_erg_fast,bench_echo_samples_per_kcycle,1000
 houlton_erg_fast,bench_latency_cycles,8430
 houlton_erg_fast,bench_targets_per_symbol,4
