@@ -6,7 +6,7 @@ by working concrete cases through it. A second set of cases (S1 to S6) came
 from a later reading of the plan, S7 to S10 from a reading of release
 1.0, G1 to G5 from the plan of the 1.15 GHz grade, F1 to F7 from the
 work on the grade's B0, K1 and K2 from the plan of the compact engine, and
-F8 to F12 from the compact engine's B0 and release 1.4.
+F8 to F13 from the compact engine's B0 and release 1.4.
 Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
@@ -429,3 +429,15 @@ test or run that covers the case; where that does not exist yet, it says so.
      - low
      - The guard takes the compact list inside ``B0_RTL_DIR`` as well.
      - ``make compact-b0-layouts``: both compact B0 netlists EQUIVALENT.
+   * - F13
+     - ``make compact-proofs`` runs in the project's lane of ``make signoff``,
+       beside the sign-off runs, and sby's ten-minute limit counts from the
+       start of the partial-product proofs. On a machine shared with eight
+       runs, 14 of the 60 proofs timed out and the step failed; the solver
+       run then hung until it was stopped.
+     - low
+     - None in release 1.4, whose scripts had been run. Running the proofs
+       ahead of the sign-off runs, or with a limit that follows the load,
+       would keep them clear of it.
+     - ``make compact-proofs`` again in the clean build on five cores of its
+       own: all 60 proved in 4 minutes (``runs/release_1_4.rst``).
