@@ -582,6 +582,38 @@ named in the first column.
      - +8.8
      - 1.25%
      - 62.8
+   * - ``release_1_4``
+     - the eight of release 1.3
+     - SIGNOFF PASS each (clean ``make signoff`` of ``683ea61``), record
+       equal to the committed one
+     - as release 1.3
+     - as release 1.3
+     - as release 1.3
+     - 33.6 to 96.3
+   * - ``release_1_4``
+     - erg_engine_compact
+     - SIGNOFF PASS (clean ``make signoff`` of ``683ea61``), record equal
+       to S9's
+     - +26.9
+     - +7.7
+     - 0.38%
+     - 35.7
+   * - ``release_1_4``
+     - houlton_erg_compact
+     - SIGNOFF PASS (clean ``make signoff`` of ``683ea61``), record equal
+       to S10's
+     - 0.0 at latches
+     - +8.8
+     - 1.25%
+     - 85.8
+   * - ``release_1_4``
+     - erg_engine_compact_b0
+     - SIGNOFF PASS (clean ``make signoff`` of ``683ea61``), record equal
+       to S11's
+     - +26.9
+     - +7.7
+     - 0.38%
+     - 39.3
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The clean sign-off's whole runs are in
