@@ -134,11 +134,14 @@ slowed both.
 Release runs
 ------------
 
-``make release`` ran in the clean clone as each configuration's sign-off
-run ended: the four released engines first, two at a time, then the
-compact engines, then the tops, beside the last runs of ``make signoff``.
-Each release run repeats every check with the release bars, and compares
-its figures with the record. By the time this record landed, 9 of the twelve had given SIGNOFF PASS, lock and record included, and ``houlton_erg_b0``, ``houlton_erg_fast``, ``houlton_erg_fast_b0`` were still running; none had failed but the run that the out-of-memory killer stopped (below), which passed when repeated.
+``make release`` ran in the clean clone as each configuration's sign-off run
+ended: the four released engines first, two at a time, then the compact
+engines, then the tops, beside the last runs of ``make signoff``. Each
+release run repeats every check with the release bars, and compares its
+figures with the record. By the time this record landed, 11 of the twelve
+had given SIGNOFF PASS, lock and record included, and ``houlton_erg_b0`` was
+still running; none had failed but the run that the out-of-memory killer
+stopped (below), which passed when repeated.
 
 ==========================  ========================
 Configuration               Release run
@@ -151,8 +154,8 @@ Configuration               Release run
 ``erg_engine_compact_b0``   SIGNOFF PASS, 30 passed
 ``houlton_erg``             SIGNOFF PASS, 30 passed
 ``houlton_erg_b0``          still running at landing
-``houlton_erg_fast``        still running at landing
-``houlton_erg_fast_b0``     still running at landing
+``houlton_erg_fast``        SIGNOFF PASS, 30 passed
+``houlton_erg_fast_b0``     SIGNOFF PASS, 31 passed
 ``houlton_erg_compact``     SIGNOFF PASS, 30 passed
 ``houlton_erg_compact_b0``  SIGNOFF PASS, 31 passed
 ==========================  ========================
