@@ -138,14 +138,12 @@ Release runs
 ended: the four released engines first, two at a time, then the compact
 engines, then the tops, beside the last runs of ``make signoff``. Each
 release run repeats every check with the release bars, and compares its
-figures with the record. By the time this record landed, 11 of the twelve
-had given SIGNOFF PASS, lock and record included, and ``houlton_erg_b0`` was
-still running; none had failed but the run that the out-of-memory killer
-stopped (below), which passed when repeated.
+figures with the record. All twelve gave SIGNOFF PASS, lock and record
+included.
 
-==========================  ========================
+==========================  =======================
 Configuration               Release run
-==========================  ========================
+==========================  =======================
 ``erg_engine``              SIGNOFF PASS, 29 passed
 ``erg_engine_b0``           SIGNOFF PASS, 30 passed
 ``erg_engine_fast``         SIGNOFF PASS, 29 passed
@@ -153,12 +151,12 @@ Configuration               Release run
 ``erg_engine_compact``      SIGNOFF PASS, 29 passed
 ``erg_engine_compact_b0``   SIGNOFF PASS, 30 passed
 ``houlton_erg``             SIGNOFF PASS, 30 passed
-``houlton_erg_b0``          still running at landing
+``houlton_erg_b0``          SIGNOFF PASS, 31 passed
 ``houlton_erg_fast``        SIGNOFF PASS, 30 passed
 ``houlton_erg_fast_b0``     SIGNOFF PASS, 31 passed
 ``houlton_erg_compact``     SIGNOFF PASS, 30 passed
 ``houlton_erg_compact_b0``  SIGNOFF PASS, 31 passed
-==========================  ========================
+==========================  =======================
 
 
 Failed on the way
