@@ -4,8 +4,11 @@
 // turn, marking the cycle whose pin sample is data sample 0 and the load
 // window that follows. An accepted trigger becomes a pending alignment with
 // a position counter of its own. It takes effect at once when no slot is
-// running and otherwise at the next slot boundary, so no engine ever starts
-// a slot less than SLOT_LEN cycles after its previous one.
+// running and otherwise when engine 0's slot ends, so no engine ever starts
+// a slot less than SLOT_LEN cycles after its previous one. A symbol is dealt
+// at its first data sample; one that the timer no longer deals, because it
+// became unaligned, starts no slot, so engine 0's slot ends at that
+// symbol's boundary.
 module erg_symbol_timer
   import erg_pkg::*;
 (
@@ -34,7 +37,9 @@ module erg_symbol_timer
 
   // trigger acceptance
   logic accept;
+  logic held;
   logic boundary;
+  logic ended;
   logic apply;
   logic [POSITION_W-1:0] start_position;
 
@@ -43,13 +48,20 @@ module erg_symbol_timer
   erg_trigger_accept u_accept (
     .trigger(trigger),
     .enable(enable),
-    .aligned(aligned),
+    .held(held),
     .accept_any(accept_any),
     .accept(accept)
   );
 
+  // A0 takes no trigger while an accepted one waits.
+  assign held = aligned || pending;
+
+  // Engine 0's slot ends at its next symbol's boundary. Unaligned, the timer
+  // deals that symbol no more, so from the boundary to its deal cycle the
+  // slot has ended and the count stops.
   assign boundary = running && position == '0 && engine == 3'd0;
-  assign apply = (accept && (!running || boundary)) || (pending && enable && boundary);
+  assign ended = running && !aligned && engine == 3'd0 && position <= DATA_POSITION;
+  assign apply = (accept && (!running || boundary || ended)) || (pending && enable && (boundary || ended));
   assign start_position = accept ? '0 : pending_position;
 
   // pending alignment
@@ -89,7 +101,7 @@ module erg_symbol_timer
     end
   end
 
-  assign counting = apply || (running && !(boundary && !aligned));
+  assign counting = apply || (running && !ended);
   assign symbol_end = current_position == LAST_POSITION;
 
   // slot counters
@@ -102,6 +114,9 @@ module erg_symbol_timer
       position <= symbol_end ? '0 : current_position + 1'b1;
       engine <= symbol_end ? current_engine + 3'd1 : current_engine;
       skip <= current_skip && !symbol_end;
+    end else begin
+      // a stopped count rests at engine 0's boundary
+      position <= '0;
     end
   end
 

@@ -2,7 +2,10 @@
 // Software writes a staging table on the ring side and commits it into a
 // committed copy, which a four-phase request and acknowledge hands to the
 // core. The core captures the copy into its next table and makes it active
-// at the next dealt symbol. After a core reset it asks for the copy again.
+// at the next dealt symbol. Once out of a core reset, a core that holds no
+// table asks for the copy again on one synchronized bit (wanted); the ring
+// answers while no transfer is in progress. While the core is in reset it
+// asks nothing, so a commit is taken and its request waits for the core.
 module erg_target_table
   import erg_pkg::*;
 (
@@ -77,6 +80,7 @@ module erg_target_table
   logic       committed_valid;
   logic       acknowledge_ring;
   logic       loaded_ring;
+  logic       wanted_ring;
   logic       aligned_ring;
   logic       busy;
   logic       ctrl_write;
@@ -112,12 +116,12 @@ module erg_target_table
     end
   end
 
-  // A core that has lost its table after a reset is answered from the
+  // A core that has left reset without a table is answered from the
   // committed copy when no transfer is running.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b0;
-    end else if (commit_accept || (!loaded_ring && committed_valid && !busy)) begin
+    end else if (commit_accept || (wanted_ring && committed_valid && !busy)) begin
       request <= 1'b1;
     end else if (acknowledge_ring) begin
       request <= 1'b0;
@@ -200,6 +204,7 @@ module erg_target_table
   logic request_core;
   logic acknowledge;
   logic loaded;
+  logic wanted;
 
   logic request_sync;
   logic enable_sync;
@@ -213,10 +218,10 @@ module erg_target_table
   assign request_core = request_sync && !ring_rst_core;
   assign enable = enable_sync && !ring_rst_core;
 
-  erg_sync #(.WIDTH(3)) u_core_to_ring (
+  erg_sync #(.WIDTH(4)) u_core_to_ring (
     .clk(ring_clk),
-    .d({acknowledge, loaded, aligned}),
-    .q({acknowledge_ring, loaded_ring, aligned_ring})
+    .d({acknowledge, loaded, wanted, aligned}),
+    .q({acknowledge_ring, loaded_ring, wanted_ring, aligned_ring})
   );
 
   // core-side handshake
@@ -226,14 +231,17 @@ module erg_target_table
   assign capture = request_core && !acknowledge;
   assign activate = deal && next_valid;
 
+  // wanted is 0 in reset and from the capture on, and 1 between.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       acknowledge <= 1'b0;
       loaded <= 1'b0;
+      wanted <= 1'b0;
       next_valid <= 1'b0;
     end else begin
       acknowledge <= capture || (acknowledge && request_core);
       loaded <= loaded || capture;
+      wanted <= !(loaded || capture);
       next_valid <= capture || (next_valid && !deal);
     end
   end
