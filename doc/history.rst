@@ -139,7 +139,7 @@ The targets as release 1.4 measured them, with every figure's run.
      - 8,430; old-alignment echoes after a move too (S11, S12)
    * - In-band error of the echo
      - at most -60 dBc
-     - -61.2 dBc worst, -24 to -12 dBFS input (``model/wordlength.py``)
+     - -61.2 dBc on the plan's two tables, -24 to -12 dBFS input (``model/wordlength.py``)
      - same datapath
      - same datapath
      - same datapath

@@ -27,7 +27,13 @@ File                        Content
 ``LEVEL_FF.lib``            Timing model at 0.77 V, 0 C (fast)
 ``LEVEL.v``                 Routed netlist
 ``LEVEL.spef``              Parasitics of the routed layout
-``LEVEL.func.sdc``          Constraints of the functional mode
+``LEVEL.func.sdc``          Constraints of the functional mode. Like the scan
+                            file, it sources the sign-off tool's SDC helper
+                            (``sdc.tcl``) before anything else, a grade's file
+                            through the released one, and sets every port
+                            budget with the helper's ``at_mean_arrival``. A
+                            timing session can read both files only where
+                            the helper stands at the path that they name.
 ``LEVEL.scan.sdc``          Constraints of scan shift
 ``eco/``                    B0's ECO scripts (the stage and the level's
                             edits) and the patches of B0's RTL

@@ -50,10 +50,10 @@ ring_rst_n  4 ``ring_clk`` cycles        Every ring node, ``CTRL``, the staging
 A reset of one domain alone leaves the other domain running:
 
 * ``core_rst_n`` alone. The ring keeps its registers, including ``CTRL.enable``
-  and the committed table. After the reset the core asks the ring for the
-  committed table again (see `Table transfer`_) and the timer waits for the
-  next ``cap_trigger``. A symbol dealt before the reloaded table has arrived
-  is computed with every target disabled, so its echo is all zero.
+  and the committed table. Once it has left reset, the core asks the ring
+  for the committed table again (see `Table transfer`_) and the timer waits
+  for the next ``cap_trigger``. A symbol dealt before the reloaded table has
+  arrived is computed with every target disabled, so its echo is all zero.
 * ``ring_rst_n`` alone. ``CTRL.enable`` falls, so the timer stops dealing
   symbols and becomes unaligned within 4 ring cycles. Symbols already dealt
   finish and drain normally. The core keeps its active table. A table whose
@@ -100,15 +100,22 @@ A symbol is 1,152 samples: a 128-sample cyclic prefix and 1,024 data
 samples. The timer is off while ``CTRL.enable`` is 0. While it is enabled and
 unaligned, the first cycle with ``cap_trigger`` = 1 aligns it. That cycle
 (t0) carries prefix sample 0 of a symbol, and that symbol is dealt to engine
-0. The symbol starting at t0 + 1152 k is dealt to engine k mod 8. In revision
-A0 further triggers are ignored until the timer is unaligned again (by
-``core_rst_n``, or by ``CTRL.enable`` falling).
+0. The symbol starting at t0 + 1152 k is dealt to engine k mod 8 in the cycle
+of its first data sample, t0 + 1152 k + 128 at the pins. A symbol for which
+the core has seen ``CTRL.enable`` fall by then is not dealt, and a symbol
+that is not dealt starts no slot. In revision A0, once a trigger has been
+accepted, further triggers are ignored, also while that alignment waits,
+until ``core_rst_n`` or a fall of ``CTRL.enable`` leaves the timer unaligned
+again.
 
-If the timer is enabled again while engine 0 is still inside the slot that it
-was last given, the new alignment waits for the end of that slot (9,216
-cycles after engine 0's last start), so that no engine is started early. The
-first symbol dealt is then the first t0 + 1152 j at or after that point, and
-it goes to engine 0.
+If the timer is enabled again while engine 0's last slot still runs, an
+accepted trigger waits for the end of that slot, 9,216 cycles after the
+start of the last symbol dealt to engine 0, so that no engine is started
+early. The first symbol dealt is then the first t0 + 1152 j at or after that
+point, and it goes to engine 0. Once that slot has ended, the first accepted
+trigger aligns the timer in its own cycle. ``STATUS.aligned`` reads 0 while
+such an alignment waits and 1 once it has taken effect, two to three ring
+cycles later, because it reaches the ring through a two-flop synchronizer.
 
 The prefix of every input symbol is discarded. Echo symbol k (the echo of
 the symbol at t0 + 1152 k) leaves on ``echo_*`` with its first prefix sample at
@@ -171,6 +178,8 @@ Behaviour                                      Revision A0                     R
 =============================================  ==============================  ==================================
 Trigger while aligned                          Ignored                         Pending alignment, effective at
                                                                                the next slot boundary
+Trigger while an accepted alignment waits      Ignored, the first one stands   Replaces it, the last one before
+                                                                               the boundary wins
 Trigger on the current alignment with a        Ignored                         Cancels the move
 move pending
 Echo stream after a trigger moves              Old alignment kept, no gap      One gap of (t0' - B) mod 1152
@@ -230,11 +239,13 @@ Byte   Name    Content
 A node that receives hop 0 serves the packet and forwards it with hop 255.
 Hop 255 is forwarded unchanged, and any other hop is forwarded decremented.
 A node is position-addressed, so all engines are identical. A write takes
-effect in the ring cycle after byte 3 arrives at the node. A frame shorter
-than four bytes does nothing and is forwarded. Bytes after the fourth in one
-frame are forwarded unchanged and ignored. A packet sent with hop 9 or more
-leaves the ring with that hop reduced by 9 and cmd bit 0 clear, so software
-can tell that nothing served it.
+effect at the ring edge after the one that samples byte 3 at the node. A
+frame shorter than four bytes writes nothing, and its hop and cmd bytes
+change as a packet's do (hop 0 leaves as 255 with cmd bit 0 set, and other
+hops below 255 are decremented). Bytes after the fourth in one frame are
+forwarded unchanged and ignored. A packet sent with hop 9 to 254 leaves the
+ring with that hop reduced by 9 and cmd bit 0 as it was sent, so a packet
+sent with bit 0 clear shows that nothing served it.
 
 Ring reset release
 ~~~~~~~~~~~~~~~~~~
@@ -311,13 +322,17 @@ Address  Name      Access  Reset  Description
 0x01     SCRATCH   RW      0x00   No function.
 =======  ========  ======  =====  ==========================================
 
-Sticky bits live in the core domain and are read through per-bit two-flop
-synchronizers, so a read shows an event two to three ring cycles after it
-happened. A write to ``STATUS`` becomes one ``core_clk`` pulse in the
-engine's core domain, which clears every sticky bit, bit 3 included. The
-pulse acts at the third ``core_clk`` rising edge after the ring edge at which
-the write takes effect (two synchronizer flops and an edge detector). If an
-event sets a sticky bit at the same edge, the bit stays set. A core reset or
+Other addresses read 0 and ignore writes.
+
+``busy`` and the sticky bits live in the core domain and are read through
+per-bit two-flop synchronizers, so a read shows a change two to three ring
+cycles after it happened. ``busy`` is read from a register that is 1 at slot
+counts 2 to 8,288, one cycle behind the busy time of `Restart and overrun`_
+(slot counts 1 to 8287). A write to ``STATUS`` becomes one ``core_clk``
+pulse in the engine's core domain, which clears every sticky bit, bit 3
+included. The pulse acts at the third ``core_clk`` rising edge after the ring
+edge at which the write takes effect (two synchronizer flops and an edge
+detector). If an event sets a sticky bit at the same edge, the bit stays set. A core reset or
 a ring reset clears every sticky bit as well.
 
 The clip flag (revision B0) is set by a drained echo sample whose rounding to
@@ -345,18 +360,26 @@ The table moves from the ring to the core as a whole:
    progress, the staging table is copied into a committed copy in that ring
    cycle and a transfer request is raised. If a transfer is in progress, the
    commit is refused, nothing is copied and ``STATUS.refused`` is set.
-   ``CTRL.enable`` is written by the same write in both cases.
+   ``CTRL.enable`` is written by the same write in both cases. A commit
+   while the core is in reset is taken in the same way, and its request
+   waits for the core to leave reset.
 3. The core captures the committed copy within 4 ``core_clk`` cycles of seeing
    the request and acknowledges. The request falls once the acknowledge is
    seen, and ``STATUS.pending`` falls when the acknowledge has fallen again.
 4. The captured table becomes active at the next symbol that the timer deals.
-   That symbol starts every target's Doppler phase at 0.
+   That symbol starts every target's Doppler phase at 0. Each phase then
+   steps once for every symbol dealt and holds while none is dealt
+   (``CTRL.enable`` at 0, an alignment that waits, a gap in revision B0).
 
 The committed copy is held unchanged from a commit until the next accepted
 commit, and a ring reset does not clear it, so the core never samples a copy
-that is changing. After a core reset the core requests the committed copy
-again and the ring answers as in step 3, if a table has been committed since
-the last ring reset. Staging writes never reach the core without a commit.
+that is changing. Once the core has left a core reset, it requests the
+committed copy again on a synchronized request bit of its own, and the ring
+answers as in step 3 when no transfer is in progress, if a table has been
+committed since the last ring reset. While the core is in reset it requests
+nothing, so ``STATUS.pending`` reads 0 then unless a commit or an earlier
+transfer has raised a request, which waits for the core. Staging writes never
+reach the core without a commit.
 
 Where requests meet:
 
@@ -367,8 +390,8 @@ Where requests meet:
 * A ring reset after the core has captured the table leaves the captured table
   to take effect. A ring reset before the core has seen the request cancels
   the transfer, and the committed copy stays as it was.
-* A core reset during a transfer discards what the core captured; the core
-  then requests the committed copy again.
+* A core reset during a transfer discards what the core captured. Once it
+  has left reset, the core takes the committed copy again.
 * A sticky status event in the cycle of a clear pulse leaves the bit set.
 
 Engine ports (``erg_engine``)

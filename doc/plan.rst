@@ -127,10 +127,31 @@ stages. A move may not cost more than 1 dB at -9 dBFS, so the headroom stays.
 The figure is the in-band error of the echo, the error power over the echo
 power on the subcarriers abs(s) <= 401, in dBc. The stimulus is OFDM with
 random QPSK on 1 <= abs(s) <= 400, 16 symbols at each input level (complex
-rms against full scale), through two tables. One has four targets at -6, -12,
--18 and -24 dB with Doppler and irregular fractional delays, the other one
-target at unit gain. Each figure is the worst of the two. The limit is
--61 dBc, 1 dB under the floor of -60 dBc.
+rms against full scale), through the two tables below. One has four targets
+with main taps at -6, -12, -18 and -24 dB, Doppler and irregular fractional
+delays, the other one target at unit gain. Each figure is the worse of the
+two tables' errors. The figures hold for these tables only, and another table
+of the same kind can give a different one. The limit is -61 dBc, 1 dB under
+the floor of -60 dBc.
+
+Delays are in samples, Doppler in turns a symbol, and taps are complex gains
+with the main tap (tap 1) given as magnitude and phase in radians:
+
+=====  ======  ========  =======  ===============  =================  ===============
+Table  Target  Delay     Doppler  Tap 0            Tap 1              Tap 2
+=====  ======  ========  =======  ===============  =================  ===============
+Four   0       3.2871    0.0123   0.010 + 0.006j   0.5 exp(0.52j)     -0.008 + 0.004j
+Four   1       17.6129   -0.0071  -0.006 + 0.004j  0.25 exp(-1.31j)   0.005 - 0.003j
+Four   2       40.1187   0.0310   0.003 - 0.002j   0.125 exp(2.44j)   0.002 + 0.003j
+Four   3       101.0531  -0.0457  -0.002 + 0.001j  0.063 exp(-2.79j)  0.0015 + 0.001j
+Unit   0       12.3767   0.0137   0.004 + 0.003j   1.0                -0.003 + 0.002j
+Unit   1 to 3  disabled
+=====  ======  ========  =======  ===============  =================  ===============
+
+The bit-true model takes these values through the table's fields (a delay of
+d samples as a step of -d/1024 turn, both steps in 24 bits, taps in the
+searched tap width), and the double-precision model takes them as they are.
+Each table's Doppler phases start at 0 with the first symbol.
 
 The input range is -24 to -12 dBFS. The 17-bit stored words are not part of
 the search, and at the fine lengths they alone give -62.5 dBc at -24 dBFS and
@@ -155,7 +176,7 @@ inverse stage (forward 1, 1, 1, 1, 0 and inverse 2, 1, 1, 1, 1), which gains
 1 dB at the fine lengths (-63.5 against -62.5 dBc at -24 dBFS) and keeps the
 spectrum 6 dB hotter through the passes.
 
-Combined sets, worst error in dBc by input level in dBFS:
+Combined sets, error in dBc by input level in dBFS:
 
 =======================  ======  =======  ===  =====  =======  ===========  =====  =====  =====  =====  =====
 Set                      Twid.   Phasor   Tap  Phase  Address  Shifts       -24    -21    -18    -15    -12
@@ -378,11 +399,14 @@ Level            Die (um)            Area (um2)    Utilization
 ===============  ==================  ============  ===========
 
 From here on, an RTL change needs a reason from a report, a review or a
-failing test. Two were made after the freeze, neither of which changes what
-the ports show in functional mode: the lockup latches between the engines'
-chains, and the timer's trigger acceptance as a kept module of its own, so
-that B0's re-arm is a change of metal alone. Revision B0 is a patch in ``eco/`` applied to a copy of the
-frozen RTL, never an edit of ``rtl/``.
+failing test. Three were made after the freeze. The lockup latches between
+the engines' chains and the timer's trigger acceptance as a kept module of
+its own, so that B0's re-arm is a change of metal alone, change nothing that
+the ports show in functional mode. The third, in release 1.6, makes the
+symbol timer and the table transfer meet *HOULTON-ERG interface* (Symbol
+timing, Table transfer), as the top bench's fault runs show. Revision B0 is
+a patch in ``eco/`` applied to a copy of the frozen RTL, never an edit of
+``rtl/``.
 
 Speed grade at 1.15 GHz
 -----------------------
