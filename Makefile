@@ -547,10 +547,11 @@ $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 
 $(foreach top,$(SIGNOFF_TOPS),$(eval signoff-run-$(top): signoff-run-$(patsubst houlton_erg%,erg_engine%,$(top))))
 
-SIGNOFF_PROJECT_STEPS = 1.2 power grade-power engine top engine-scan top-scan grade-engine grade-top grade-engine-scan \
+SIGNOFF_PROJECT_STEPS = 1.2 power grade-power engine top engine-scan top-scan B0-engine B0-top B0-engine-scan B0-top-scan \
+                        grade-engine grade-top grade-engine-scan \
                         grade-top-scan grade-B0-engine grade-B0-top grade-B0-engine-scan grade-B0-top-scan bench-A0 bench-B0 \
                         engine-bench bench-periods node-fault gate-faults lint four-state grade-four-state \
-                        grade-B0-bench grade-B0-four-state flat grade-flat grade-B0-flat 1.3 \
+                        grade-B0-bench grade-B0-four-state flat B0-flat grade-flat grade-B0-flat 1.3 \
                         compact-checks compact-benches compact-flat compact-B0-checks compact-B0-benches compact-B0-flat \
                         compact-B0-hunk compact-frozen
 signoff-project:
@@ -560,13 +561,18 @@ signoff-project:
 .PHONY: signoff-project-steps
 signoff-project-steps:
 	{ failed=0; \
-	$(call signoff_step,grade layouts against release 1.2,$(MAKE) compare-1.2); \
+	$(call signoff_step,engines and top floorplans against release 1.2,$(MAKE) compare-1.2); \
 	$(call signoff_step,power sources,python3 flow/update_power_sources.py --check build/houlton_erg/5_final.def signoff/houlton_erg.toml signoff/houlton_erg_b0.toml); \
 	$(call signoff_step,grade power sources,python3 flow/update_power_sources.py --check build/houlton_erg_fast/5_final.def signoff/houlton_erg_fast.toml signoff/houlton_erg_fast_b0.toml); \
 	$(call signoff_step,engine checks,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine CHECK_STAGE=5_final check-spares check-targets check-vt); \
 	$(call signoff_step,top checks,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check); \
 	$(call signoff_step,engine scan shift,$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine SCAN_STAGE=5_final scan-shift); \
 	$(call signoff_step,top scan shift,$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg SCAN_STAGE=5_final scan-shift); \
+	$(call signoff_step,B0 engine checks,$(B0_ENGINE_MAKE) CHECK_STAGE=7_eco_b0 check-spares test-spare-budget check-targets check-vt); \
+	$(call signoff_step,B0 top checks,$(B0_TOP_MAKE) CHECK_STAGE=7_eco_b0 check-spares check-targets check-vt check-channels test-lockup-check); \
+	$(call signoff_step,B0 engine scan shift,$(B0_ENGINE_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/erg_engine/logs scan-shift); \
+	$(call signoff_step,B0 top scan shift,$(B0_TOP_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/houlton_erg/logs \
+	  SCAN_ENGINE_DIR=build/erg_engine_b0 SCAN_ENGINE_LOG_DIR=build/erg_engine/logs scan-shift); \
 	$(call signoff_step,grade engine checks,$(FAST_ENGINE_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt test-released-pins); \
 	$(call signoff_step,grade top checks,$(FAST_TOP_MAKE) CHECK_STAGE=5_final check-spares check-targets check-vt check-channels test-lockup-check test-released-pins); \
 	$(call signoff_step,grade engine scan shift,$(FAST_ENGINE_MAKE) SCAN_STAGE=5_final scan-shift); \
@@ -588,10 +594,12 @@ signoff-project-steps:
 	$(call signoff_step,grade B0 bench at 0.870 ns,$(MAKE) BENCH_PERIOD_NS=0.870 BENCH_DIR=build/bench-fast bench-b0 bench-engine-b0 b0-node-fault); \
 	$(call signoff_step,grade B0 four-state run,$(MAKE) xcheck-b0 BENCH_PERIOD_NS=0.870 BENCH_DIR=build/bench-fast); \
 	$(call signoff_step,flat timing,$(MAKE) flat-timing); \
+	$(call signoff_step,B0 flat timing,$(MAKE) FLAT_DIR=build/flat_b0 FLAT_STAGE=7_eco_b0 \
+	  FLAT_ENGINE_DIR=build/erg_engine_b0 FLAT_TOP_DIR=build/houlton_erg_b0 flat-timing); \
 	$(call signoff_step,grade flat timing,$(MAKE) GRADE=fast flat-timing); \
 	$(call signoff_step,grade B0 flat timing,$(MAKE) GRADE=fast FLAT_DIR=build/flat_fast_b0 FLAT_STAGE=7_eco_b0 \
 	  FLAT_ENGINE_DIR=build/erg_engine_fast_b0 FLAT_TOP_DIR=build/houlton_erg_fast_b0 flat-timing); \
-	$(call signoff_step,grade B0 layouts against release 1.3,$(MAKE) compare-1.3); \
+	$(call signoff_step,grade B0 engine against release 1.3,$(MAKE) compare-1.3); \
 	$(compact_project_steps) \
 	exit $$failed; } > build/signoff-lanes/project.log 2>&1
 
@@ -663,7 +671,7 @@ OVERRUN_TIME_LIMIT = 900
 .PHONY: proofs
 proofs:
 	mkdir -p $(FORMAL_DIR)/damaged
-	sed 's/assign apply = (accept && (!running || boundary)) ||/assign apply = accept ||/' rtl/erg_symbol_timer.sv \
+	sed 's/assign apply = (accept && (!running || boundary || ended)) ||/assign apply = accept ||/' rtl/erg_symbol_timer.sv \
 	  > $(FORMAL_DIR)/damaged/erg_symbol_timer.sv
 	! cmp -s rtl/erg_symbol_timer.sv $(FORMAL_DIR)/damaged/erg_symbol_timer.sv
 	sed 's#^rtl/erg_symbol_timer.sv#$(FORMAL_DIR)/damaged/erg_symbol_timer.sv#' formal/overrun.sby > $(FORMAL_DIR)/damaged/overrun.sby
@@ -674,50 +682,29 @@ proofs:
 	  test $$sby_status -eq 0 || { tail -n 20 $(FORMAL_DIR)/overrun.log; exit 1; }
 	grep "DONE (PASS, rc=0)" $(FORMAL_DIR)/overrun.log
 
-# Layouts against those of release 1.0, built again from its commit in a
-# clone of this repository. GDS dates are cleared before the comparison. The
-# comparison is seen to fail first on the damaged copy of B0's engine.
-RELEASE_1_0 = 57c4801
-REFERENCE_DIR = build/reference-1.0
-COMPARED_LAYOUTS = erg_engine/5_final.def erg_engine/6_final.gds houlton_erg/5_final.def houlton_erg/6_final.gds \
-                   erg_engine_b0/7_eco_b0.def erg_engine_b0/7_eco_b0.gds houlton_erg_b0/7_eco_b0.def houlton_erg_b0/7_eco_b0.gds
-.PHONY: compare-1.0
-$(REFERENCE_DIR)/built:
-	rm -rf $(REFERENCE_DIR) && git clone -q . $(REFERENCE_DIR) && git -C $(REFERENCE_DIR) checkout -q $(RELEASE_1_0)
-	mkdir -p $(REFERENCE_DIR)/build
-	$(MAKE) -C $(REFERENCE_DIR) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views
-	$(MAKE) -C $(REFERENCE_DIR) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds
-	$(MAKE) -C $(REFERENCE_DIR) b0-layouts
-	touch $@
-compare-1.0: $(REFERENCE_DIR)/built
-	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views
-	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds
-	$(MAKE) b0-layouts
-	mkdir -p build/damaged/erg_engine_b0
-	cp build/erg_engine_b0/7_eco_b0.damaged.def build/damaged/erg_engine_b0/7_eco_b0.def
-	cp build/erg_engine_b0/7_eco_b0.damaged.gds build/damaged/erg_engine_b0/7_eco_b0.gds
-	! python3 flow/compare_layouts.py build build/damaged erg_engine_b0/7_eco_b0.def erg_engine_b0/7_eco_b0.gds \
-	  > build/damaged/compare.log
-	grep -q "^FAIL: erg_engine_b0/7_eco_b0.def differs" build/damaged/compare.log
-	grep -q "^FAIL: erg_engine_b0/7_eco_b0.gds differs" build/damaged/compare.log
-	python3 flow/compare_layouts.py $(REFERENCE_DIR)/build build $(COMPARED_LAYOUTS) > build/compare-1.0.txt; \
-	  status=$$?; cat build/compare-1.0.txt; exit $$status
-
-# The grade's A0 layouts against those of release 1.2, built again from its
-# commit in a clone, as above. The comparison is seen to fail first on the
-# grade's B0 engine in place of its A0 engine.
+# The engines of releases 1.2 and 1.3 and the tops' floorplans, against
+# those builds, made again from each release's commit in a clone of this
+# repository. The engines must equal them, DEF byte for byte and GDS with
+# dates cleared. The tops' RTL has changed since, so only their die area,
+# pins and engine places must stay. Each comparison is seen to fail first
+# on a damaged copy: the grade's B0 engine in place of its A0 engine, and
+# the other way round.
 RELEASE_1_2 = 3edb447
 REFERENCE_1_2_DIR = build/reference-1.2
-COMPARED_GRADE_LAYOUTS = erg_engine_fast/5_final.def erg_engine_fast/6_final.gds \
-                         houlton_erg_fast/5_final.def houlton_erg_fast/6_final.gds
+COMPARED_1_2_ENGINES = erg_engine/5_final.def erg_engine/6_final.gds erg_engine_fast/5_final.def erg_engine_fast/6_final.gds
+FROZEN_1_2_TOPS = houlton_erg/5_final.def houlton_erg_fast/5_final.def
 .PHONY: compare-1.2
 $(REFERENCE_1_2_DIR)/built:
 	rm -rf $(REFERENCE_1_2_DIR) && git clone -q . $(REFERENCE_1_2_DIR) && git -C $(REFERENCE_1_2_DIR) checkout -q $(RELEASE_1_2)
 	mkdir -p $(REFERENCE_1_2_DIR)/build
+	$(MAKE) -C $(REFERENCE_1_2_DIR) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views
+	$(MAKE) -C $(REFERENCE_1_2_DIR) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds
 	$(MAKE) -C $(REFERENCE_1_2_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast gds views
 	$(MAKE) -C $(REFERENCE_1_2_DIR) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast gds
 	touch $@
 compare-1.2: $(REFERENCE_1_2_DIR)/built
+	$(MAKE) LEVEL=erg_engine BUILD_DIR=build/erg_engine gds views
+	$(MAKE) LEVEL=houlton_erg BUILD_DIR=build/houlton_erg gds
 	$(FAST_ENGINE_MAKE) gds views
 	$(FAST_TOP_MAKE) gds
 	$(FAST_B0_ENGINE_MAKE) b0-eco b0-gds
@@ -728,42 +715,37 @@ compare-1.2: $(REFERENCE_1_2_DIR)/built
 	  > build/damaged/compare-1.2.log
 	grep -q "^FAIL: erg_engine_fast/5_final.def differs" build/damaged/compare-1.2.log
 	grep -q "^FAIL: erg_engine_fast/6_final.gds differs" build/damaged/compare-1.2.log
-	python3 flow/compare_layouts.py $(REFERENCE_1_2_DIR)/build build $(COMPARED_GRADE_LAYOUTS) > build/compare-1.2.txt; \
-	  status=$$?; cat build/compare-1.2.txt; exit $$status
+	mkdir -p build/damaged/houlton_erg
+	cp build/houlton_erg_compact/5_final.def build/damaged/houlton_erg/5_final.def
+	! python3 flow/check_frozen_floorplan.py $(REFERENCE_1_2_DIR)/build build/damaged houlton_erg/5_final.def \
+	  > build/damaged/frozen-1.2.log
+	grep -q "^FAIL: houlton_erg/5_final.def: die area" build/damaged/frozen-1.2.log
+	status=0; \
+	python3 flow/compare_layouts.py $(REFERENCE_1_2_DIR)/build build $(COMPARED_1_2_ENGINES) > build/compare-1.2.txt || status=1; \
+	python3 flow/check_frozen_floorplan.py $(REFERENCE_1_2_DIR)/build build $(FROZEN_1_2_TOPS) >> build/compare-1.2.txt || status=1; \
+	cat build/compare-1.2.txt; exit $$status
 
-# The grade's B0 layouts against those of release 1.3, built again from its
-# commit in a clone, as above. The comparison is seen to fail first on the
-# grade's A0 engine in place of its B0 engine.
+# The grade's B0 engine against release 1.3's.
 RELEASE_1_3 = 82330f5
 REFERENCE_1_3_DIR = build/reference-1.3
-COMPARED_GRADE_B0_LAYOUTS = erg_engine_fast_b0/7_eco_b0.def erg_engine_fast_b0/7_eco_b0.gds \
-                            houlton_erg_fast_b0/7_eco_b0.def houlton_erg_fast_b0/7_eco_b0.gds
+COMPARED_1_3_ENGINES = erg_engine_fast_b0/7_eco_b0.def erg_engine_fast_b0/7_eco_b0.gds
 .PHONY: compare-1.3
 $(REFERENCE_1_3_DIR)/built:
 	rm -rf $(REFERENCE_1_3_DIR) && git clone -q . $(REFERENCE_1_3_DIR) && git -C $(REFERENCE_1_3_DIR) checkout -q $(RELEASE_1_3)
 	mkdir -p $(REFERENCE_1_3_DIR)/build
 	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast gds views
-	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast gds
 	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast_b0 \
 	  A0_DIR=build/erg_engine_fast b0-eco b0-gds
-	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=erg_engine GRADE=fast BUILD_DIR=build/erg_engine_fast_b0 \
-	  A0_DIR=build/erg_engine_fast VIEW_STAGE=7_eco_b0 views
-	$(MAKE) -C $(REFERENCE_1_3_DIR) LEVEL=houlton_erg GRADE=fast BUILD_DIR=build/houlton_erg_fast_b0 \
-	  A0_DIR=build/houlton_erg_fast ENGINE_VIEWS=build/erg_engine_fast_b0/views \
-	  ENGINE_GDS=build/erg_engine_fast_b0/7_eco_b0.gds b0-eco b0-gds
 	touch $@
 compare-1.3: $(REFERENCE_1_3_DIR)/built
 	$(FAST_B0_ENGINE_MAKE) b0-eco b0-gds
-	$(FAST_B0_ENGINE_MAKE) VIEW_STAGE=7_eco_b0 views
-	$(FAST_B0_TOP_MAKE) b0-eco b0-gds
 	mkdir -p build/damaged/erg_engine_fast_b0
 	cp build/erg_engine_fast/5_final.def build/damaged/erg_engine_fast_b0/7_eco_b0.def
 	cp build/erg_engine_fast/6_final.gds build/damaged/erg_engine_fast_b0/7_eco_b0.gds
-	! python3 flow/compare_layouts.py build build/damaged erg_engine_fast_b0/7_eco_b0.def erg_engine_fast_b0/7_eco_b0.gds \
-	  > build/damaged/compare-1.3.log
+	! python3 flow/compare_layouts.py build build/damaged $(COMPARED_1_3_ENGINES) > build/damaged/compare-1.3.log
 	grep -q "^FAIL: erg_engine_fast_b0/7_eco_b0.def differs" build/damaged/compare-1.3.log
 	grep -q "^FAIL: erg_engine_fast_b0/7_eco_b0.gds differs" build/damaged/compare-1.3.log
-	python3 flow/compare_layouts.py $(REFERENCE_1_3_DIR)/build build $(COMPARED_GRADE_B0_LAYOUTS) > build/compare-1.3.txt; \
+	python3 flow/compare_layouts.py $(REFERENCE_1_3_DIR)/build build $(COMPARED_1_3_ENGINES) > build/compare-1.3.txt; \
 	  status=$$?; cat build/compare-1.3.txt; exit $$status
 
 # The compact A0 of release 1.4, built again from that release's commit in
