@@ -101,6 +101,19 @@ module erg_slot_props
     end
   end
 
+  // skipped partial symbol
+  // A new alignment skips to its grid only after engine 0's slot has ended,
+  // and nothing is dealt in the skip, so a stop there leaves every busy
+  // engine clear of its next deal.
+  always_comb begin
+    if (armed && skip) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        assert (!busy[e] || 32'(e * SYMBOL_LEN + PREFIX_LEN) + 32'(count[e]) >= LAST_COUNT - 2);
+        assert (!first_start[e] && !in_start[e] && !start_q[e]);
+      end
+    end
+  end
+
   // start pipeline and busy engines
   // A deal reaches the sequencer three cycles later (first_start, in_start,
   // start_q), and busy ends at count LAST_COUNT.

@@ -8,7 +8,8 @@
 // a slot less than SLOT_LEN cycles after its previous one. A symbol is dealt
 // at its first data sample; one that the timer no longer deals, because it
 // became unaligned, starts no slot, so engine 0's slot ends at that
-// symbol's boundary.
+// symbol's boundary, and a new alignment that is left before its first
+// deal starts none either.
 module erg_symbol_timer
   import erg_pkg::*;
 (
@@ -58,9 +59,10 @@ module erg_symbol_timer
 
   // Engine 0's slot ends at its next symbol's boundary. Unaligned, the timer
   // deals that symbol no more, so from the boundary to its deal cycle the
-  // slot has ended and the count stops.
+  // slot has ended and the count stops. It stops as well in the partial
+  // symbol that a new alignment skips, since nothing has been dealt there.
   assign boundary = running && position == '0 && engine == 3'd0;
-  assign ended = running && !aligned && engine == 3'd0 && position <= DATA_POSITION;
+  assign ended = running && !aligned && (skip || (engine == 3'd0 && position <= DATA_POSITION));
   assign apply = (accept && (!running || boundary || ended)) || (pending && enable && (boundary || ended));
   assign start_position = accept ? '0 : pending_position;
 
@@ -117,6 +119,8 @@ module erg_symbol_timer
     end else begin
       // a stopped count rests at engine 0's boundary
       position <= '0;
+      engine <= 3'd0;
+      skip <= 1'b0;
     end
   end
 
