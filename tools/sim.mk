@@ -20,7 +20,11 @@ BENCH_SIM_THREADS ?= 2
 BENCH_RUNS ?= test=workload test=update test=clip test=gap test=core_reset test=ring_reset \
               test=both_resets test=status test=first_access test=engine_nodes \
               test=transfer_sweep,reset=core test=transfer_sweep,reset=ring \
-              test=ring_reset_offsets
+              test=ring_reset_offsets test=disable_in_prefix test=disable_in_skip \
+              test=commit_in_core_reset
+# Runs of revision A0 alone. While an alignment waits, A0 keeps the first
+# trigger and B0 takes the last, so B0's list leaves these out.
+A0_BENCH_RUNS ?= test=trigger_during_wait
 
 BENCH_SIM = poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
             --threads $(BENCH_SIM_THREADS) --cache $(BENCH_DIR)/sim-cache
@@ -69,12 +73,12 @@ $(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_FILE_LIST) $(filter
 	  > $(BENCH_DIR)/verilator-build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/verilator-build.log; exit 1; }
 
 bench-verilator: $(BENCH_VERILATOR)
-	$(call bench_loop,verilator,$(BENCH_VERILATOR),bench,houlton_erg,$(BENCH_RUNS))
+	$(call bench_loop,verilator,$(BENCH_VERILATOR),bench,houlton_erg,$(BENCH_RUNS) $(A0_BENCH_RUNS))
 
 bench-sim:
-	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_CHECKS),sim,houlton_erg,$(BENCH_RUNS))
+	$(call bench_loop,sim,$(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_CHECKS),sim,houlton_erg,$(BENCH_RUNS) $(A0_BENCH_RUNS))
 
-# Revision B0: every A0 run and B0's own, on the patched RTL
+# Revision B0: the runs of both revisions and B0's own, on the patched RTL
 B0_RTL_DIR ?= build/b0
 B0_BENCH_RUNS ?= $(BENCH_RUNS) test=b0_move test=b0_resets test=b0_clip
 B0_BENCH_FILE_LIST = $(BENCH_DIR)/b0/files.f

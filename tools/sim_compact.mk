@@ -32,10 +32,10 @@ $(COMPACT_BENCH_VERILATOR): $(BENCH_SOURCES) $(COMPACT_BENCH_FILE_LIST) \
 	  > $(COMPACT_BENCH_DIR)/verilator-build.log 2>&1 || { tail -n 20 $(COMPACT_BENCH_DIR)/verilator-build.log; exit 1; }
 
 bench-compact-verilator: $(COMPACT_BENCH_VERILATOR)
-	$(call bench_loop,verilator,$(COMPACT_BENCH_VERILATOR),bench,houlton_erg_compact,$(BENCH_RUNS))
+	$(call bench_loop,verilator,$(COMPACT_BENCH_VERILATOR),bench,houlton_erg_compact,$(BENCH_RUNS) $(A0_BENCH_RUNS))
 
 bench-compact-sim:
-	$(call bench_loop,sim,$(COMPACT_BENCH_SIM) $(BENCH_SOURCES) $(COMPACT_BENCH_CHECKS),sim,houlton_erg_compact,$(BENCH_RUNS))
+	$(call bench_loop,sim,$(COMPACT_BENCH_SIM) $(BENCH_SOURCES) $(COMPACT_BENCH_CHECKS),sim,houlton_erg_compact,$(BENCH_RUNS) $(A0_BENCH_RUNS))
 
 # engine bench
 COMPACT_ENGINE_BENCH_SOURCES = tb/erg_engine_tb.sv $(COMPACT_BENCH_CHECKS)
