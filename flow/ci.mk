@@ -9,10 +9,12 @@ SIGNOFF_OUT = build/signoff
 ci:
 	$(MAKE) -j3 ci-function ci-layout ci-compact
 
-# model, lint, bench, coverage and mutants at both levels, the clock-gate
-# faults and the overrun proof
+# model, lint, bench, coverage and mutants at both levels, the top's fault
+# runs of the timer and table transfer, the clock-gate faults and the
+# overrun proof
 ci-function: ci-model
 	$(MAKE) test-lint
+	$(MAKE) ci-fault-runs
 	signoff run signoff/houlton_erg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-houlton_erg
 	signoff run signoff/erg_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-erg_engine
 	$(MAKE) gate-mutants
@@ -21,6 +23,14 @@ ci-function: ci-model
 
 ci-model:
 	python3 model/test_model.py
+
+# The sign-off bench lists leave these runs out, so CI runs them in the
+# simulator, A0 and B0.
+CI_FAULT_RUNS = test=disable_in_prefix test=disable_in_skip test=commit_in_core_reset
+.PHONY: ci-fault-runs
+ci-fault-runs:
+	$(MAKE) BENCH_DIR=build/bench-ci bench-sim BENCH_RUNS="$(CI_FAULT_RUNS)"
+	$(MAKE) BENCH_DIR=build/bench-ci bench-b0-sim B0_BENCH_RUNS="$(CI_FAULT_RUNS)"
 
 # engine through placement, the top through placement with its chain and
 # lockup checks, then the early constraint runs of both levels

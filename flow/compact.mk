@@ -111,7 +111,7 @@ compact-b0-checks:
 	$(COMPACT_B0_TOP_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/houlton_erg_compact/logs \
 	  SCAN_ENGINE_DIR=build/erg_engine_compact_b0 SCAN_ENGINE_LOG_DIR=build/erg_engine_compact/logs scan-shift
 
-# Every bench run that make signoff makes for B0 (the top's sixteen and the
+# Every bench run that make signoff makes for B0 (the top's nineteen and the
 # engine's twelve, in both simulators at both core periods, the ring-node
 # fault and the four-state run), on the derivative's patched RTL, with the
 # compact clock-enable checks in place of the released ones.
