@@ -353,14 +353,14 @@ $(BUILD_DIR)/7_eco_b0.gds: $(call stage_db,7_eco_b0) $(GDS_LIBRARIES) flow/stage
 	grep "^gds:" $(LOG_DIR)/7_eco_b0.gds.log
 
 # Base layers of B0 against A0, by the DEF's cells and by the GDS below M1.
-# Both checks are seen to fail first on a damaged copy of B0.
-B0_DAMAGED_erg_engine = spare_status_cell05 NOR2x1 spare_status_cell06
-B0_DAMAGED_houlton_erg = spare_group0_cell02 NOR2x1 spare_group0_cell03
+# Both checks are seen to fail first on a damaged copy of B0, whose spare
+# cells are found by master, since the spare groups differ between layouts.
 b0-base-layers: $(call stage_db,7_eco_b0) $(BUILD_DIR)/7_eco_b0.gds
-	sed -f tests/cases/eco_damaged_base_$(LEVEL).sed $(BUILD_DIR)/7_eco_b0.def > $(BUILD_DIR)/7_eco_b0.damaged.def
+	python3 tests/cases/eco_damaged_base.py $(BUILD_DIR)/7_eco_b0.def $(BUILD_DIR)/7_eco_b0.damaged.def \
+	  > $(LOG_DIR)/check.base_layers.damaged.cells
 	! python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.damaged.def \
 	  > $(LOG_DIR)/check.base_layers.damaged.log
-	set -- $(B0_DAMAGED_$(LEVEL)); \
+	set -- $$(cat $(LOG_DIR)/check.base_layers.damaged.cells); test $$# -eq 3 && \
 	grep -q "^FAIL: cell $$1 is $${2%x1}x2_ASAP7_75t_R, not $${2}_ASAP7_75t_R" $(LOG_DIR)/check.base_layers.damaged.log && \
 	grep -q "^FAIL: cell $$3 is at 1080 1080 " $(LOG_DIR)/check.base_layers.damaged.log
 	python3 flow/check_base_layers.py $(A0_DIR)/5_final.def $(BUILD_DIR)/7_eco_b0.def
