@@ -8,7 +8,8 @@ from a later reading of the plan, S7 to S10 from a reading of release
 work on the grade's B0, K1 and K2 from the plan of the compact engine,
 F8 to F13 from the compact engine's B0 and release 1.4, W1 to W3 from the
 plan of the compact engine's power recovery, F14 to F20 from that
-work, and F21 from its CI.
+work, F21 from its CI, and F22 to F27 from the mended symbol timer and
+table transfer of release 1.6.
 Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
@@ -565,3 +566,67 @@ test or run that covers the case; where that does not exist yet, it says so.
        logs stay.
      - ``make gate-mutants-compact gate-checks-compact-negative``: 26 caught,
        11 MB left; CI on a fresh clone (``runs/release_1_5.rst``).
+   * - F22
+     - In revision A0, a second ``cap_trigger`` while an accepted alignment
+       waited for the end of engine 0's slot was accepted again and reloaded
+       the pending position, so the last trigger set the grid: a trigger at
+       13,121 and a stray one at 13,621 resumed the echo at 26,659, not
+       27,311.
+     - high
+     - A0's acceptance also needs no pending alignment (``held`` is
+       ``aligned`` or ``pending``); B0's patch still moves the accept loads
+       onto ``accept_any``.
+     - Top bench run ``trigger_during_wait`` (second trigger at four places
+       in the wait).
+   * - F23
+     - A ``CTRL.enable`` fall seen between an engine-0 symbol's first prefix
+       sample and its first data sample stopped the deal, but the count ran
+       on to the next boundary, so a trigger after the re-enable waited a
+       whole slot: seven symbols were never dealt.
+     - high
+     - Unaligned, the count stops from engine 0's boundary to its deal
+       cycle, and a pending alignment takes effect there.
+     - ``disable_in_prefix`` (by ``CTRL`` and by ring reset at six
+       offsets, and at offset 129, where the symbol is still dealt); the
+       overrun proof.
+   * - F24
+     - The same hold-back in the partial symbol that a new alignment skips:
+       a disable and re-enable there held the next trigger until the new
+       grid's engine-0 boundary, though nothing had been dealt under it.
+     - medium
+     - The count stops in the skipped part as well, and a stopped count
+       rests at engine 0's boundary.
+     - ``disable_in_skip``; the overrun proof with two lemmas for the skip.
+   * - F25
+     - While ``core_rst_n`` was held, the ring raised a transfer request on
+       the core's cleared ``loaded`` bit, so ``STATUS.pending`` read 1 and
+       every commit was refused until the core left reset.
+     - high
+     - The core asks again on one synchronized bit, ``wanted``, which is 0
+       in reset and from the capture on; a commit during a core reset is
+       taken and its request waits for the core.
+     - ``commit_in_core_reset`` (the reported case, and a release swept
+       over 48 cycles around the commit).
+   * - F26
+     - ``make signoff`` ran only the ECO, GDS, base-layer comparison and
+       equivalence on the released B0: no spare budget, Vt share, channel,
+       lockup, scan shift or flat timing step.
+     - medium
+     - The grade B0's steps run on ``erg_engine_b0`` and ``houlton_erg_b0``
+       too.
+     - ``make signoff`` steps B0 engine and top checks, scan shift and flat
+       timing.
+   * - F27
+     - The grade top laid out on the mended RTL misses its reset-wire share:
+       sign-off reads the core reset wire to engine 4 at -45.6 ps, the
+       flow at -90.1 ps against its 785 ps bound. The wire takes what it took in release 1.2 (280
+       against 276 ps, 11 buffers), but the new clock tree clocks the top's
+       registers about 80 ps later (mean 578 ps against 496 ps at SS), and
+       the share counts from that mean.
+     - high
+     - Open. Eight tree and routing settings tried on the same placement
+       did not bring the mean arrival back (``runs/release_1_6.rst``); the
+       share leaves the wire 0 to 30 ps even on a tree as good as release
+       1.2's.
+     - Flat timing of the grade passes (+5.1 ps past the latches); the
+       grade top's sign-off and flow read the share.

@@ -371,6 +371,42 @@ named in the first column.
      - 
      - 0
      - R2's cells; no spare in use
+   * - ``release_1_6`` L1
+     - houlton_erg_fast
+     - routed, extracted (timer mend)
+     - -65.2 on the core reset wire to engine 4
+     - -199.9
+     - +12.6
+     - 
+     - 0
+     - 133,607 cells; tree 206 buffers
+   * - ``release_1_6`` L2
+     - houlton_erg
+     - routed, extracted (timer mend with the skip)
+     - 0.0 at latches, +109.5 past them; flat +4.4 past them
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 131,975 cells
+   * - ``release_1_6`` L2
+     - houlton_erg_fast
+     - routed, extracted (timer mend with the skip)
+     - -90.1 on the core reset wire to engine 4; flat +5.1
+     - -355.1
+     - +12.5
+     - 
+     - 0
+     - 133,611 cells
+   * - ``release_1_6`` L2
+     - houlton_erg_compact
+     - routed, extracted (timer mend with the skip)
+     - 0.0 at latches, +14.6 past them; flat +14.6
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 129,297 cells
 
 .. list-table::
    :header-rows: 1
