@@ -128,9 +128,9 @@ its own share, would fail it.
 
 ``make signoff`` ran in the working build from ``18f2571`` (the layouts of L2,
 engines and reference builds already built), without ``--record``, from
-18:46 to about 22:10. The machine was shared twice: CI ran beside its first
-sign-off runs, and a few single checks ran again beside the last ones
-(below). Its results:
+18:46 to 22:09, and its summary reads 67 steps, 8 failed. The machine was
+shared: CI ran beside its first sign-off runs and again beside its last two,
+and a few single checks ran again beside them (below). Its results:
 
 * Layouts: the grade B0 layout step failed. Its damaged-copy test resized a
   spare by name, which the grade top's new layout made a spare flop
@@ -164,10 +164,10 @@ houlton_erg                 FAIL          crossings (the new ``wanted`` bit had 
 houlton_erg_b0              FAIL          crossings, record
 houlton_erg_fast            FAIL          crossings, record, and slack: -45.6 ps
                                           on the core reset wire to engine 4
-houlton_erg_fast_b0         FAIL_FASTB0
+houlton_erg_fast_b0         FAIL          slack (-45.6 ps, as the grade A0), record
 houlton_erg_compact         FAIL          record only (crossings read the mended
                                           configuration)
-houlton_erg_compact_b0      COMPACTB0
+houlton_erg_compact_b0      FAIL          record only
 ==========================  ============  ==========================================
 
 ``e2b79e3`` lists ``wanted`` with the other synchronized levels into the ring;
@@ -177,3 +177,11 @@ grade B0 top) read it, and the crossing check alone then passed on
 figures: A0 setup 0.0 ps at the latches, hold +9.6 ps, 139.6 mW; compact
 setup 0.0 ps, hold +9.0 ps, 143.3 mW against its goal of 145.0 mW (goals
 passed); grade setup -45.6 ps, hold +12.3 ps, 148.8 mW (estimates).
+
+The last step, the compact power comparison, passed. The eight failed steps
+are the grade B0 layout step, ``erg_engine``'s run and the six top runs;
+on the layouts as they stand, only the grade tops' slack remains once the
+record is written again and the engine run repeated, which a clean
+``make signoff SIGNOFF_FLAGS=--record`` does. CI on ``60ed2f8`` passed on a
+fresh clone with an empty HOME in 13 minutes 54 seconds, beside the last two
+sign-off runs.
