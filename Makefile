@@ -123,7 +123,7 @@ $(BUILD_DIR)/kit/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
 # layout stages
 $(call stage_db,1_floorplan): $(NETLIST) $(SDC_FUNC) $(SDC_SHARED) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT) flow/stages/1_floorplan.tcl flow/lib.tcl flow/scan.tcl \
                               flow/$(LEVEL)/settings.tcl $(GRADE_SETTINGS) $(VARIANT_SETTINGS) flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/houlton_erg/outline.tcl
-$(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl flow/scan.tcl
+$(call stage_db,2_place): $(call stage_db,1_floorplan) flow/stages/2_place.tcl flow/scan.tcl flow/reset_trunks.tcl
 $(call stage_db,3_cts): $(call stage_db,2_place) flow/stages/3_cts.tcl
 $(call stage_db,4_route): $(call stage_db,3_cts) flow/stages/4_route.tcl
 $(call stage_db,5_final): $(call stage_db,4_route) flow/stages/5_final.tcl

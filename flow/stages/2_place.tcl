@@ -2,6 +2,7 @@
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/reset_trunks.tcl
 load_stage 1_floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -28,6 +29,11 @@ buffer_ports -inputs -outputs
 # timing-driven placement
 run_hook placement
 global_placement -timing_driven -incremental -density $place_density
+
+# reset trunks of the level's settings, before the repairs buffer the wires
+if {[info exists reset_trunks]} {
+  build_reset_trunks
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
