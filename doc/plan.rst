@@ -481,6 +481,17 @@ the bound at the engines' reset pins (``constraints/fast_grade.tcl``):
   because the register that stands for the mean arrival, which sign-off
   picks over three corners on its own extraction, lay 13.6 ps later, and
   because it counts the port's driving cell (5.0 ps).
+* The top's mean clock arrival is the clock tree's to choose: the tree
+  balances the top's registers against the engines' inner clock and spends
+  skew on timing, and the grade top's layouts of release 1.6 put that mean
+  anywhere from 505 to 596 ps at SS. The share thus leaves the wire 225 to
+  315 ps. Buffered by the repairs every 45 to 65 um, the wire to engine 4
+  took 270 ps in sign-off and met the share only on an early tree. The grade
+  top therefore builds both raw resets as trunks (``flow/reset_trunks.tcl``
+  and the grade's layout settings): chains of BUFx12f in segments of about
+  160 um on M6 and M7, one up the west edge and along the middle channel,
+  one along the band. Sign-off read 208 ps to engine 4's pin on a trial
+  (``runs/release_1_6.rst``).
 * A first split gave the engine 70 ps and the top 800 (runs C4 and C5 in
   ``runs/grade_closure.rst``). The engine left 26 to 29 ps of its share
   unused, and sign-off read the top's wire 15.8 ps over its share (run
