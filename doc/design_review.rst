@@ -619,14 +619,18 @@ test or run that covers the case; where that does not exist yet, it says so.
    * - F27
      - The grade top laid out on the mended RTL misses its reset-wire share:
        sign-off reads the core reset wire to engine 4 at -45.6 ps, the
-       flow at -90.1 ps against its 785 ps bound. The wire takes what it took in release 1.2 (280
-       against 276 ps, 11 buffers), but the new clock tree clocks the top's
+       flow at -90.1 ps against its 785 ps bound. The wire takes what it
+       took in release 1.2 (280 against 276 ps, 11 buffers), but the new clock tree clocks the top's
        registers about 80 ps later (mean 578 ps against 496 ps at SS), and
        the share counts from that mean.
      - high
-     - Open. Eight tree and routing settings tried on the same placement
-       did not bring the mean arrival back (``runs/release_1_6.rst``); the
-       share leaves the wire 0 to 30 ps even on a tree as good as release
-       1.2's.
-     - Flat timing of the grade passes (+5.1 ps past the latches); the
-       grade top's sign-off and flow read the share.
+     - The mean arrival is the tree's to choose (505 to 596 ps over the
+       layouts), so the wire is made shorter instead: the grade top builds
+       both raw resets as trunks of BUFx12f in segments of about 160 um on
+       M6 and M7 (``flow/reset_trunks.tcl``), in place of the repairs'
+       buffer every 45 to 65 um. Sign-off read the wire to engine 4 at
+       208 ps and the share at +35.5 ps on layout R3
+       (``runs/release_1_6.rst``).
+     - The grade top's sign-off (``slack``) and flow read the share; flat
+       timing of the grade reads the whole bound (+63.1 ps on R3's reset
+       path).

@@ -111,8 +111,8 @@ T8    wide wires for long late nets (on L2's tree)        -88.0 ps
 
 None moved the registers' mean back near 500 ps. With a tree as good as
 release 1.2's the share leaves the wire 0 to 30 ps, so a fix has to change
-the budget or the tree's structure rather than draw a better tree; this is
-open.
+the budget or the tree's structure rather than draw a better tree (the
+reset trunks below do the latter for the reset wire).
 
 Flat timing of the grade, which judges the whole one-period bound, passes on
 L2 (+5.1 ps past the latches; A0 +4.4 ps, compact +14.6 ps). It counts from
@@ -185,3 +185,65 @@ record is written again and the engine run repeated, which a clean
 ``make signoff SIGNOFF_FLAGS=--record`` does. CI on ``60ed2f8`` passed on a
 fresh clone with an empty HOME in 13 minutes 54 seconds, beside the last two
 sign-off runs.
+
+The reset trunks (R1 to R3, L3)
+-------------------------------
+
+The wire was the other half of the miss. The repairs buffer it on the
+placement estimate, which times a net on the average layer (0.032 ohm/um),
+so they put a BUFx12f every 45 to 65 um; the router then takes M6 and M7
+(about 0.012 ohm/um), where each stage costs mostly the buffer's own
+delay. A probe on L2's clock tree stage timed a hand-built chain of BUFx12f
+to engine 4's pin along the same path with 60 to 170 um between buffers:
+the estimate was flattest from 100 to 140 um and 37 ps faster than at
+60 um. Four more facts from probes on that stage and from trial layouts:
+
+* A wide rule (three times the width on M6 and M7) gained 33 ps in the
+  estimate, but the router kept the least width on those layers (its
+  DRT-9973: the cuts under a wide wire would have to be as wide), so the
+  rule is not used.
+* The port's buffer, sized as the trunk's cells, drives the first segment
+  itself, which takes one buffer out of each chain. At 127 um segments the
+  flow read the wire 11.5 ps faster for it (222.6 against 211.1 ps), but
+  sign-off 4.8 ps slower (236.0 against 240.8 ps), on layouts whose routing
+  differs too, so the gain is not shown.
+* A tree built without timing (-no_timing) or with -max_skew 40 ps on
+  R2's placement put the top's registers later still (latency up to 637
+  and 643 ps), and setup missed by 49.0 and 68.1 ps; the timing-driven
+  tree stays.
+* The top's mean clock arrival moves with each layout: 522.7 to 580.0 ps
+  in the flow over the trials, against 595.5 ps in L2.
+
+``flow/reset_trunks.tcl`` (``7f6f78c``) builds one chain for each trunk that
+a level's settings list, and the grade top lists two for each reset: up the
+west edge and along the middle channel to the upper row (637 um), and along
+the band to the lower row and the top's synchronizers (494 um). Trial
+layouts from L2's floorplan at three segment lengths, each followed by
+sign-off's ``--only slack`` on the grade top:
+
+====  ========  ============================  ============================  ============
+Run   Segment   Flow: reference, wire,        Sign-off: reference, wire,    Sign-off
+                slack against 785 ps          slack against 820 ps          verdict
+====  ========  ============================  ============================  ============
+R1    106 um    579.4, 211.9, -6.8 ps         572.0, 234.7, +13.3 ps        PASS
+R2    127 um    547.0, 211.1, +26.9 ps        556.9, 240.8, +22.3 ps        PASS
+R3    159 um    577.3, 194.4, +13.3 ps        576.3, 208.2, +35.5 ps        PASS
+====  ========  ============================  ============================  ============
+
+(Figures in ps at SS, to ``u_engine4/core_rst_n``; sign-off's wire counts
+the port's driving cell.) Sign-off read the longest segments fastest, as
+the buffers' own delay (about 20 ps a stage) outweighs the wire's at these
+lengths, so the grade's settings take 159 um segments (``reset_trunk_step``
+200, which divides each trunk into segments of at most 200 um). R3's
+reset path in flat timing of the grade reads +63.1 ps (L2: +5.1 ps), and
+flat timing +15.0 ps past the latches overall. Sign-off read R3's wire
+13.8 ps slower than the flow and the reference 1.0 ps earlier, inside the
+flow's 35 ps margin.
+
+L3 is the working build laid out again from ``7f6f78c``: every stage of
+every level from placement on ran again, since the stage script changed.
+The three engines, the A0 top and the compact top came out equal to L2 by
+DEF, the grade top equal to R3, and each B0 passed its layout step. A
+partial sign-off run of the grade top on L3 passed electrical (13 items),
+clocks (16), sdc (21), constrained (19) and routing (6); the kit has no
+antenna rules.

@@ -407,6 +407,33 @@ named in the first column.
      - 
      - 0
      - 129,297 cells
+   * - ``release_1_6`` R1
+     - houlton_erg_fast
+     - routed, extracted (reset trunks, 106 um segments)
+     - -6.8 on the core reset wire to engine 4; sign-off share +13.3
+     - -13.1
+     - +12.6
+     - 
+     - 0
+     - 133,947 cells
+   * - ``release_1_6`` R2
+     - houlton_erg_fast
+     - routed, extracted (reset trunks, 127 um segments)
+     - 0.0 at latches, +26.9 past them; sign-off share +22.3
+     - 0
+     - +12.7
+     - 
+     - 0
+     - 133,086 cells
+   * - ``release_1_6`` R3, L3
+     - houlton_erg_fast
+     - routed, extracted (reset trunks, 159 um segments)
+     - 0.0 at latches, +10.2 past them; sign-off share +35.5; flat +15.0
+     - 0
+     - +12.6
+     - 
+     - 0
+     - 132,969 cells
 
 .. list-table::
    :header-rows: 1
