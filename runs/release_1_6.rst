@@ -7,8 +7,10 @@ transfer, and one more of the same kind that the new bench runs found
 so every top configuration is laid out again on the released engines:
 A0, the 1.15 GHz grade and the compact top, and their B0s by the released
 ECO scripts. ``make signoff`` now also runs the grade B0's checks, scan
-shift and flat timing on the released B0 (F26). Release 1.6 is not
-released yet: the grade top misses its reset-wire budget (below, F27).
+shift and flat timing on the released B0 (F26). The grade top
+first missed its reset-wire budget (F27); reset trunks closed it, and a
+clean ``make signoff`` then passed. Release 1.6 is not released until
+``make release`` runs on that build.
 
 The RTL
 -------
@@ -247,3 +249,40 @@ DEF, the grade top equal to R3, and each B0 passed its layout step. A
 partial sign-off run of the grade top on L3 passed electrical (13 items),
 clocks (16), sdc (21), constrained (19) and routing (6); the kit has no
 antenna rules.
+
+Clean ``make signoff`` (S17 to S28)
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of ``7f3bf4a``
+from 23:06 to 02:58, alone on the machine apart from CI's run on ``93fdb4c``
+beside the last sign-off run (02:32 to 02:47, passed in 15 minutes).
+Every layout came out equal by DEF to L3's, so the figures are L3's. Its
+summary reads 67 steps and 0 failed, and every configuration reads
+SIGNOFF PASS:
+
+==========================  =======  ==========  ==========  =======  =========  =======
+Configuration               Verdict  Setup (ps)  Hold (ps)   Drop     Power      Minutes
+==========================  =======  ==========  ==========  =======  =========  =======
+erg_engine                  PASS     +28.7       +9.0        0.23%    17.05 mW   42
+erg_engine_b0               PASS     +28.7       +9.0        0.23%    17.05 mW   46
+erg_engine_fast             PASS     +5.0        +2.2        0.23%    18.17 mW   43
+erg_engine_fast_b0          PASS     +5.0        +2.2        0.23%    18.17 mW   46
+erg_engine_compact          PASS     +21.9       +7.0        0.41%    17.51 mW   35
+erg_engine_compact_b0       PASS     +21.9       +7.0        0.41%    17.51 mW   38
+houlton_erg                 PASS     0.0         +9.6        1.15%    139.6 mW   90
+houlton_erg_b0              PASS     0.0         +9.6        1.15%    139.6 mW   90
+houlton_erg_fast            PASS     0.0         +12.3       1.23%    148.9 mW   92
+houlton_erg_fast_b0         PASS     0.0         +12.3       1.23%    148.9 mW   93
+houlton_erg_compact         PASS     0.0         +9.0        1.23%    143.3 mW   85
+houlton_erg_compact_b0      PASS     0.0         +9.0        1.23%    143.3 mW   72
+==========================  =======  ==========  ==========  =======  =========  =======
+
+Setup is at SS in the functional mode (the tops' 0.0 ps is at borrowing
+lockup latches), hold the worst over the corners; drop and power are
+estimates. The grade top's core reset wire to engine 4 reads +35.5 ps
+against its share, and flat timing of the grade +63.1 ps on the reset path
+and +15.0 ps past the latches (B0 the same); A0's flat timing reads
++4.4 ps past the latches and the compact top's +14.6 ps. The B0 ECOs
+rerouted 13, 17 and 18 nets in the engines and 3, 2 and 2 at the tops,
+with no cell added, moved or resized. ``runs/signoff.csv`` holds the run's
+record. ``make release`` has not run on it yet.

@@ -762,12 +762,104 @@ named in the first column.
      - +9.2
      - 1.23%
      - 62.9
+   * - ``release_1_6`` S17
+     - erg_engine
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``)
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 41.8
+   * - ``release_1_6`` S18
+     - erg_engine_b0
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``)
+     - +28.7
+     - +9.0
+     - 0.23%
+     - 46.0
+   * - ``release_1_6`` S19
+     - erg_engine_fast
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``)
+     - +5.0
+     - +2.2
+     - 0.23%
+     - 42.6
+   * - ``release_1_6`` S20
+     - erg_engine_fast_b0
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``)
+     - +5.0
+     - +2.2
+     - 0.23%
+     - 46.0
+   * - ``release_1_6`` S21
+     - erg_engine_compact
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``)
+     - +21.9
+     - +7.0
+     - 0.41%
+     - 35.2
+   * - ``release_1_6`` S22
+     - erg_engine_compact_b0
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``)
+     - +21.9
+     - +7.0
+     - 0.41%
+     - 38.0
+   * - ``release_1_6`` S23
+     - houlton_erg
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``);
+       139.6 mW
+     - 0.0 at latches
+     - +9.6
+     - 1.15%
+     - 90.2
+   * - ``release_1_6`` S24
+     - houlton_erg_b0
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``);
+       139.6 mW
+     - 0.0 at latches
+     - +9.6
+     - 1.15%
+     - 90.3
+   * - ``release_1_6`` S25
+     - houlton_erg_fast
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``);
+       148.9 mW
+     - 0.0 at latches; reset share +35.5
+     - +12.3
+     - 1.23%
+     - 92.3
+   * - ``release_1_6`` S26
+     - houlton_erg_fast_b0
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``);
+       148.9 mW
+     - 0.0 at latches; reset share +35.5
+     - +12.3
+     - 1.23%
+     - 93.3
+   * - ``release_1_6`` S27
+     - houlton_erg_compact
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``);
+       143.3 mW
+     - 0.0 at latches
+     - +9.0
+     - 1.23%
+     - 84.8
+   * - ``release_1_6`` S28
+     - houlton_erg_compact_b0
+     - SIGNOFF PASS, recorded (clean ``make signoff`` of ``7f3bf4a``);
+       143.3 mW
+     - 0.0 at latches
+     - +9.0
+     - 1.23%
+     - 72.2
 
 The ``release_1_1`` rows are the recorded runs of release 1.1's clean
 build, whose release runs passed too. The ``release_1_5`` rows are the
 recorded runs of release 1.5's clean build; ``make release`` in that build
 then gave SIGNOFF PASS on all twelve configurations, with figures equal to
-those runs' (``runs/release_1_5.rst``). The clean sign-off's whole runs are in
+those runs' (``runs/release_1_5.rst``). The ``release_1_6`` rows are the
+recorded runs of release 1.6's clean build, on which ``make release`` has not
+run yet (``runs/release_1_6.rst``). The clean sign-off's whole runs are in
 the table above; its failed first
 attempts are in its record.
 

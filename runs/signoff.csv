@@ -98,96 +98,96 @@ erg_engine_fast_b0,wire_length_um,264229
 houlton_erg,bench_echo_samples_per_kcycle,1000
 houlton_erg,bench_latency_cycles,8430
 houlton_erg,bench_targets_per_symbol,4
-houlton_erg,cell_area_um2,2150.32
+houlton_erg,cell_area_um2,2085.46
 houlton_erg,core_area_um2,174019
 houlton_erg,die_area_um2,177864
-houlton_erg,excepted_endpoints,2296
+houlton_erg,excepted_endpoints,2300
 houlton_erg,exceptions,14
-houlton_erg,hold_slack_ns,0.009257
+houlton_erg,hold_slack_ns,0.009606
 houlton_erg,max_delays_ns,10.943
 houlton_erg,period_ns,0.943
-houlton_erg,power_mw,139.433
+houlton_erg,power_mw,139.63
 houlton_erg,setup_slack_ns,0
-houlton_erg,synth_cells,7307
-houlton_erg,timed_endpoints,13970
-houlton_erg,wire_length_um,206042
+houlton_erg,synth_cells,7288
+houlton_erg,timed_endpoints,13986
+houlton_erg,wire_length_um,206816
 houlton_erg_b0,bench_echo_samples_per_kcycle,1000
 houlton_erg_b0,bench_latency_cycles,8430
 houlton_erg_b0,bench_targets_per_symbol,4
-houlton_erg_b0,cell_area_um2,2150.32
+houlton_erg_b0,cell_area_um2,2085.46
 houlton_erg_b0,core_area_um2,174019
 houlton_erg_b0,die_area_um2,177864
-houlton_erg_b0,excepted_endpoints,2296
+houlton_erg_b0,excepted_endpoints,2300
 houlton_erg_b0,exceptions,14
-houlton_erg_b0,hold_slack_ns,0.009257
+houlton_erg_b0,hold_slack_ns,0.009606
 houlton_erg_b0,max_delays_ns,10.943
 houlton_erg_b0,period_ns,0.943
-houlton_erg_b0,power_mw,139.438
+houlton_erg_b0,power_mw,139.635
 houlton_erg_b0,setup_slack_ns,0
-houlton_erg_b0,synth_cells,7285
-houlton_erg_b0,timed_endpoints,13970
-houlton_erg_b0,wire_length_um,206042
+houlton_erg_b0,synth_cells,7301
+houlton_erg_b0,timed_endpoints,13986
+houlton_erg_b0,wire_length_um,206816
 houlton_erg_compact,bench_echo_samples_per_kcycle,1000
 houlton_erg_compact,bench_latency_cycles,8430
 houlton_erg_compact,bench_targets_per_symbol,4
-houlton_erg_compact,cell_area_um2,2141.42
+houlton_erg_compact,cell_area_um2,2226.66
 houlton_erg_compact,core_area_um2,153030
 houlton_erg_compact,die_area_um2,156638
-houlton_erg_compact,excepted_endpoints,2296
+houlton_erg_compact,excepted_endpoints,2300
 houlton_erg_compact,exceptions,14
-houlton_erg_compact,hold_slack_ns,0.009191
+houlton_erg_compact,hold_slack_ns,0.009007
 houlton_erg_compact,max_delays_ns,10.943
 houlton_erg_compact,period_ns,0.943
-houlton_erg_compact,power_mw,143.333
+houlton_erg_compact,power_mw,143.331
 houlton_erg_compact,setup_slack_ns,0
-houlton_erg_compact,synth_cells,7306
-houlton_erg_compact,timed_endpoints,13986
-houlton_erg_compact,wire_length_um,199199
+houlton_erg_compact,synth_cells,7430
+houlton_erg_compact,timed_endpoints,13994
+houlton_erg_compact,wire_length_um,198675
 houlton_erg_compact_b0,bench_echo_samples_per_kcycle,1000
 houlton_erg_compact_b0,bench_latency_cycles,8430
 houlton_erg_compact_b0,bench_targets_per_symbol,4
-houlton_erg_compact_b0,cell_area_um2,2141.42
+houlton_erg_compact_b0,cell_area_um2,2226.66
 houlton_erg_compact_b0,core_area_um2,153030
 houlton_erg_compact_b0,die_area_um2,156638
-houlton_erg_compact_b0,excepted_endpoints,2296
+houlton_erg_compact_b0,excepted_endpoints,2300
 houlton_erg_compact_b0,exceptions,14
-houlton_erg_compact_b0,hold_slack_ns,0.009191
+houlton_erg_compact_b0,hold_slack_ns,0.009007
 houlton_erg_compact_b0,max_delays_ns,10.943
 houlton_erg_compact_b0,period_ns,0.943
-houlton_erg_compact_b0,power_mw,143.337
+houlton_erg_compact_b0,power_mw,143.336
 houlton_erg_compact_b0,setup_slack_ns,0
-houlton_erg_compact_b0,synth_cells,7268
-houlton_erg_compact_b0,timed_endpoints,13986
-houlton_erg_compact_b0,wire_length_um,199199
+houlton_erg_compact_b0,synth_cells,7288
+houlton_erg_compact_b0,timed_endpoints,13994
+houlton_erg_compact_b0,wire_length_um,198675
 houlton_erg_fast,bench_echo_samples_per_kcycle,1000
 houlton_erg_fast,bench_latency_cycles,8430
 houlton_erg_fast,bench_targets_per_symbol,4
-houlton_erg_fast,cell_area_um2,2127.11
+houlton_erg_fast,cell_area_um2,2198.15
 houlton_erg_fast,core_area_um2,174019
 houlton_erg_fast,die_area_um2,177864
-houlton_erg_fast,excepted_endpoints,2248
+houlton_erg_fast,excepted_endpoints,2252
 houlton_erg_fast,exceptions,16
-houlton_erg_fast,hold_slack_ns,0.012257
+houlton_erg_fast,hold_slack_ns,0.01231
 houlton_erg_fast,max_delays_ns,11.69
 houlton_erg_fast,period_ns,0.87
-houlton_erg_fast,power_mw,148.703
+houlton_erg_fast,power_mw,148.93
 houlton_erg_fast,setup_slack_ns,0
-houlton_erg_fast,synth_cells,7430
-houlton_erg_fast,timed_endpoints,13970
-houlton_erg_fast,wire_length_um,206767
+houlton_erg_fast,synth_cells,7416
+houlton_erg_fast,timed_endpoints,13990
+houlton_erg_fast,wire_length_um,209842
 houlton_erg_fast_b0,bench_echo_samples_per_kcycle,1000
 houlton_erg_fast_b0,bench_latency_cycles,8430
 houlton_erg_fast_b0,bench_targets_per_symbol,4
-houlton_erg_fast_b0,cell_area_um2,2127.11
+houlton_erg_fast_b0,cell_area_um2,2198.15
 houlton_erg_fast_b0,core_area_um2,174019
 houlton_erg_fast_b0,die_area_um2,177864
-houlton_erg_fast_b0,excepted_endpoints,2248
+houlton_erg_fast_b0,excepted_endpoints,2252
 houlton_erg_fast_b0,exceptions,16
-houlton_erg_fast_b0,hold_slack_ns,0.012257
+houlton_erg_fast_b0,hold_slack_ns,0.01231
 houlton_erg_fast_b0,max_delays_ns,11.69
 houlton_erg_fast_b0,period_ns,0.87
-houlton_erg_fast_b0,power_mw,148.71
+houlton_erg_fast_b0,power_mw,148.937
 houlton_erg_fast_b0,setup_slack_ns,0
-houlton_erg_fast_b0,synth_cells,7406
-houlton_erg_fast_b0,timed_endpoints,13970
-houlton_erg_fast_b0,wire_length_um,206767
+houlton_erg_fast_b0,synth_cells,7399
+houlton_erg_fast_b0,timed_endpoints,13990
+houlton_erg_fast_b0,wire_length_um,209843
