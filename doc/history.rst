@@ -8,7 +8,9 @@ are layouts of the grade, P1 is the compact engine's layout, E runs are B0
 ECOs and S runs are sign-off runs. The design review is
 ``doc/design_review.rst``. The picture in ``README.rst`` is the routed top
 with its M2 to M7 wiring, and ``doc/plan.rst`` shows the routed engine; both
-come from ``make doc-pictures``.
+come from ``make doc-pictures``. The pictures of the A0 and compact tops are
+release 1.6's, drawn from the clean build of ``7f3bf4a``; the engines'
+layouts have not changed since their releases.
 
 Releases
 --------
