@@ -350,18 +350,41 @@ replace 1.4's.
 ==================================  =========================================
 Views                               Built from
 ==================================  =========================================
-A0, B0, grade A0, grade B0          any release from the one that made them
-                                    (1.0, 1.0, 1.2, 1.3) to 1.5, layout for
+Engines of A0, B0, the grade and    any release from the one that made them
+the grade's B0                      (1.0, 1.0, 1.2, 1.3) to 1.6, layout for
                                     layout (``compare-1.0``, ``compare-1.2``,
                                     ``compare-1.3``)
+Tops of A0, B0, the grade and the   any release from the one that made them
+grade's B0, before release 1.6      to 1.5; commit ``70c4f13`` builds 1.5's
 Compact A0 and B0, release 1.4      commit ``683ea61``: ``make
                                     compact-layouts compact-b0-layouts``
                                     there (``make build/reference-1.4/built``
                                     builds its A0 in a clone)
-Compact A0 and B0, release 1.5      the release 1.5 commit named in the
-                                    README
+Compact A0 and B0, release 1.5      commit ``e524c7c`` or ``70c4f13``
+Every top of release 1.6, and its   the release 1.6 commit named in the
+engines                             README
 ==================================  =========================================
 
-The compact engine draws more than A0's at the workload (release 1.5's
-figure is in the README's table of targets), and its own static drop stays
-within the engine's 1.0% share.
+The compact engine draws more than A0's at the workload (the figure is in
+the README's table of targets), and its own static drop stays within the
+engine's 1.0% share.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the top's symbol timer and table transfer
+(``doc/interface.rst``, Symbol timing and Table transfer, state the
+behaviour) and lays out all six tops again: A0, B0, the grade, the grade's
+B0, the compact top and its B0, under the same level names. The engines are
+not changed: the A0 and grade engines' DEF and GDS equal release 1.2's
+(``make compare-1.2``), and the compact engine's A0 and B0 in release 1.6's
+clean build equal release 1.5's, built again from ``e524c7c`` (DEF, netlist
+and GDS). Each top keeps its release's outline, pins, pin order, port
+timing and engine places, so a chip floorplan made for an earlier top takes
+1.6's unchanged; the tops' GDS, netlists, Liberty views and SPEF all
+change, and 1.6's top views must not be mixed with an earlier release's.
+Each B0 top is made by the released ECO script on 1.6's A0 top (the timer's
+accept loads move onto ``accept_any``, with no cell), so it is a metal
+change of 1.6's A0 top, not of an earlier one. The grade top drives each
+raw reset through buffer trunks on M6 and M7 (``doc/plan.rst``, Reset
+budgets of the grade); the reset ports and their budgets are unchanged.

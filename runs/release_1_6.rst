@@ -286,3 +286,16 @@ and +15.0 ps past the latches (B0 the same); A0's flat timing reads
 rerouted 13, 17 and 18 nets in the engines and 3, 2 and 2 at the tops,
 with no cell added, moved or resized. ``runs/signoff.csv`` holds the run's
 record. ``make release`` has not run on it yet.
+
+Compact engines against release 1.5
+-----------------------------------
+
+The compact engine's RTL, constraints and settings did not change, but no
+step of ``make signoff`` compares it with release 1.5. A clone of
+``e524c7c`` built the compact engine's A0 (``gds``) and B0 (``b0-eco
+b0-gds``) at eight threads on cores 12 to 14, and ``flow/compare_layouts.py``
+found both equal to the clean build's: ``5_final.def`` and ``5_final.v``
+byte for byte and ``6_final.gds`` with dates cleared, and B0's
+``7_eco_b0.def``, ``.v`` and ``.gds`` likewise (3 of 3 files each). So
+``doc/integration.rst`` gives release 1.5's compact engine views as equal to
+1.6's.
