@@ -8,8 +8,8 @@ from a later reading of the plan, S7 to S10 from a reading of release
 work on the grade's B0, K1 and K2 from the plan of the compact engine,
 F8 to F13 from the compact engine's B0 and release 1.4, W1 to W3 from the
 plan of the compact engine's power recovery, F14 to F20 from that
-work, F21 from its CI, and F22 to F27 from the mended symbol timer and
-table transfer of release 1.6.
+work, F21 from its CI, F22 to F27 from the mended symbol timer and
+table transfer of release 1.6, and F28 and F29 from its release runs.
 Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
@@ -634,3 +634,25 @@ test or run that covers the case; where that does not exist yet, it says so.
      - The grade top's sign-off (``slack``) and flow read the share; flat
        timing of the grade reads the whole bound (+63.1 ps on R3's reset
        path).
+   * - F28
+     - Release 1.6's clean ``make signoff`` ran in a clone with no copy of
+       the specification's lock beside it, so each sign-off run read its
+       lock check as N/A and compared nothing (S17 to S28), as CI's clones
+       here do too.
+     - medium
+     - The release runs ran with the lock reachable from the clone, and
+       ``signoff lock`` read LOCK PASS there; the history states where the
+       lock check compares.
+     - ``make release`` of release 1.6 (lock passed in all twelve runs).
+   * - F29
+     - The engine's mutant check passes by one mutant: its 30-mutant draw
+       keeps four clock-gate survivors, and it needs sign-off's proof that
+       mutant 17 (``u_status.u_clear_sync.stable`` inverted) changes no
+       output. In the first release run of ``erg_engine`` that proof did
+       not end in its time on the loaded machine, and the check failed at
+       25 of 30 caught (26 needed).
+     - low
+     - None in the design: the survivor is equivalent, and the run repeated
+       passed with the proof ended. Listed in the README.
+     - ``make gate-mutants`` catches the four survivors; the repeated
+       release run of ``erg_engine`` (``runs/release_1_6.rst``).

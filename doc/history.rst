@@ -1,7 +1,7 @@
 HOULTON-ERG release history
 ===========================
 
-Releases 1.0 to 1.4 and the derivatives that they added: the 1.15 GHz
+Releases 1.0 to 1.5 and the derivatives that they added: the 1.15 GHz
 grade, its B0 and the compact engine with its B0, with the runs that
 measured them; the records are in ``runs/`` (``runs/runs.rst``). C runs
 are layouts of the grade, P1 is the compact engine's layout, E runs are B0
@@ -14,6 +14,32 @@ layouts have not changed since their releases.
 
 Releases
 --------
+
+Release 1.5: on a clean build of commit ``e524c7c``, ``make signoff
+SIGNOFF_FLAGS=--record`` passed all 62 steps with SIGNOFF PASS on all
+twelve configurations, and ``make release`` in the same build gave SIGNOFF
+PASS on all twelve (``runs/release_1_5.rst``). Release 1.5 replaces the
+compact engine's A0 and B0 by the power recovery of
+``runs/power_recovery.rst`` (layouts R2 and E3, runs S13 to S16); the other
+eight configurations are release 1.4's. Release 1.6 keeps every engine and
+lays out every top again, so release 1.5's table of targets differs from the
+README's only in the tops' figures:
+
+==========================  ==============  ==============  ==============
+Top figure, release 1.5     A0 and B0       Grade, grade    Compact,
+                                            B0              compact B0
+==========================  ==============  ==============  ==============
+Hold at FF                  +9.3 ps         +12.3 ps        +9.2 ps
+Scan shift setup, 100 MHz   +3.93 ns        +4.00 ns flat   +4.02 ns
+Spare cells                 6.7%            6.73%           6.83%
+SLVT share                  1.9%            2.4%            0.9%
+Cells (own)                 7,307           7,430           7,306
+Power at the workload       139.4 mW        148.7 mW        143.3 mW
+==========================  ==============  ==============  ==============
+
+Release 1.5's B0 budgets and spares in use (engine 1 flop and 4 gates, top
+none) came from the ECO's own summary, its drop equals release 1.6's, and
+its flat timing read +22.8 ps past the latches at the A0 top.
 
 Release 1.4: on a clean build of commit ``683ea61``, ``make signoff
 SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS on all twelve configurations (the
@@ -560,6 +586,10 @@ design on both compact B0 levels on their patched RTL, the compact
 clock-gate faults, and the compact engine through placement with the flow's
 constraint, floorplan and scan checks (on a damaged copy too), an
 equivalence proof of the placed netlist and sign-off's early run.
+Sign-off's lock check compares the locked files only where the
+specification's lock is installed beside the clone; elsewhere, as in the
+clones of CI on this machine and of release 1.6's clean ``make signoff``,
+it reads N/A and compares nothing. Release 1.6's release runs compared it.
 
 CI leaves to ``make signoff`` what takes longer than its 20 minutes allow:
 every layout past placement, the sign-off command's full runs, scan shift

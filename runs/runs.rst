@@ -858,8 +858,10 @@ build, whose release runs passed too. The ``release_1_5`` rows are the
 recorded runs of release 1.5's clean build; ``make release`` in that build
 then gave SIGNOFF PASS on all twelve configurations, with figures equal to
 those runs' (``runs/release_1_5.rst``). The ``release_1_6`` rows are the
-recorded runs of release 1.6's clean build, on which ``make release`` has not
-run yet (``runs/release_1_6.rst``). The clean sign-off's whole runs are in
+recorded runs of release 1.6's clean build; the release runs in that build
+then gave SIGNOFF PASS on all twelve configurations, with the lock check
+compared, after one engine run had failed on a proof's time
+(``runs/release_1_6.rst``). The clean sign-off's whole runs are in
 the table above; its failed first
 attempts are in its record.
 
