@@ -212,8 +212,9 @@ def walk_bins(half, walk):
     raise ValueError(walk)
 
 
-def target_pass(spectrum_re, spectrum_im, parameters, wl, walk="signed"):
-    """Y by bin (..., 1024) of one target; spectrum given by bin."""
+def target_pass(spectrum_re, spectrum_im, parameters, wl, walk="signed", clamp=True):
+    """Y by bin (..., 1024) of one target; spectrum given by bin. With clamp
+    False, the kernel's rounded sums before the clamp to DATA_W bits."""
     shape = spectrum_re.shape
     if not parameters.enable:
         return np.zeros(shape, np.int64), np.zeros(shape, np.int64)
@@ -243,8 +244,11 @@ def target_pass(spectrum_re, spectrum_im, parameters, wl, walk="signed"):
         zz_im = z_im[..., first:first + FFT_LEN]
         sum_re += zz_re * c_re - zz_im * c_im
         sum_im += zz_re * c_im + zz_im * c_re
-    y_re = sat(rnd(sum_re, wl.tap - 1), DATA_W)
-    y_im = sat(rnd(sum_im, wl.tap - 1), DATA_W)
+    y_re = rnd(sum_re, wl.tap - 1)
+    y_im = rnd(sum_im, wl.tap - 1)
+    if clamp:
+        y_re = sat(y_re, DATA_W)
+        y_im = sat(y_im, DATA_W)
 
     # back to bin order
     out_bins = bins[half:half + FFT_LEN]

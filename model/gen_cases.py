@@ -372,8 +372,70 @@ def case_b0_clip(folder):
     print(f"{'':9s} flags per symbol {' '.join(f'{flag:X}' for flag in flags)}")
 
 
+# the leakage kernel at its clamps
+
+KERNEL_CHECK_SYMBOLS = 8
+KERNEL_BAND = 20
+
+# One target at no delay whose taps have magnitudes of 1.03, 1.40 and 1.03,
+# on symbols of 40 subcarriers: the kernel's sum passes the 17-bit range at
+# both ends in I and in Q, while the echo stays inside 16 bits.
+KERNEL_CLIP = [
+    model.Target(0.0, 0.0, (0.9 + 0.5j, 0.99 - 0.99j, 0.5 - 0.9j)),
+    OFF, OFF, OFF,
+]
+
+
+def kernel_clamps(data, registers):
+    """Per symbol, the kernel sums of target 0 above the 17-bit range in I
+    and in Q and below it in I and in Q, as four counts."""
+    wl = model.DEFAULT
+    re_part = 2 * np.real(data).astype(np.int64)
+    im_part = 2 * np.imag(data).astype(np.int64)
+    re_part, im_part = model.transform(re_part, im_part, wl.forward_shift, wl.twiddle, inverse=False)
+    spectrum_re = re_part[..., model.REVERSE]
+    spectrum_im = im_part[..., model.REVERSE]
+    top = (1 << (model.DATA_W - 1)) - 1
+    counts = []
+    for number in range(len(data)):
+        parameters = model.symbol_parameters(registers, number, wl)[0]
+        sum_re, sum_im = model.target_pass(spectrum_re[number], spectrum_im[number], parameters, wl, clamp=False)
+        counts.append((int((sum_re > top).sum()), int((sum_im > top).sum()),
+                       int((sum_re < -top - 1).sum()), int((sum_im < -top - 1).sum())))
+    return counts
+
+
+def case_kernel_clip(folder):
+    rng = np.random.default_rng(1008)
+    data = model.ofdm_symbols(rng, SYMBOLS, -19.0, KERNEL_BAND)
+    stream = model.with_prefix(data).reshape(-1)
+    valid = np.ones(stream.size, bool)
+    trigger = np.zeros(stream.size, bool)
+    trigger[::model.SYMBOL_LEN] = True
+    registers, echo, clipped, error = run_table(data, KERNEL_CLIP)
+    counts = kernel_clamps(data, registers)
+    for n, count in enumerate(counts[:KERNEL_CHECK_SYMBOLS]):
+        if min(count) == 0:
+            raise SystemExit(f"kernel_clip: symbol {n} misses a clamp: {count}")
+    if clipped.any():
+        raise SystemExit(f"kernel_clip: the drain saturates in {int(clipped.sum())} samples")
+    write(folder / "cap.hex", cap_lines(stream, valid, trigger))
+    write(folder / "ring.txt", ring_lines(registers))
+    write(folder / "echo.hex", echo_lines(echo))
+
+    # per symbol: bit 3 a sum above the range in I, bit 2 in Q, bit 1 one
+    # below it in I, bit 0 in Q
+    flags = [sum(int(value > 0) << (3 - k) for k, value in enumerate(count)) for count in counts]
+    write(folder / "kernel_flags.hex", [f"{flag:X}" for flag in flags])
+    report("kernel_clip", "clamps", echo, clipped, error)
+    for n, count in enumerate(counts):
+        print(f"{'':9s} symbol {n:2d} kernel sums above in I, Q {count[0]:2d} {count[1]:2d}, "
+              f"below in I, Q {count[2]:2d} {count[3]:2d}")
+
+
 CASES = {"workload": case_workload, "update": case_update, "clip": case_clip, "gap": case_gap,
-         "b0_move": case_b0_move, "b0_resets": case_b0_resets, "b0_clip": case_b0_clip}
+         "b0_move": case_b0_move, "b0_resets": case_b0_resets, "b0_clip": case_b0_clip,
+         "kernel_clip": case_kernel_clip}
 
 
 def main():

@@ -453,6 +453,39 @@
     end
   endtask
 
+  //--------------------------------------------------------------------
+  // leakage kernel at its clamps
+  //--------------------------------------------------------------------
+
+  // Eight symbols of the kernel_clip case, one to each engine. In every one
+  // of them the kernel's sum passes the 17-bit range upward and downward in
+  // I and in Q (kernel_flags.hex), and each echo symbol must equal the
+  // model's, so a clamp that gives a wrong value shows in the echo.
+  task automatic test_kernel_clip();
+    int t0;
+    int symbols = 8;
+    logic [3:0] kernel_flags [CASE_SYMBOLS];
+
+    load_case("tests/cases/kernel_clip", "ring.txt", "", "echo.hex", "");
+    for (int n = 0; n < CASE_SYMBOLS; n++) begin
+      kernel_flags[n] = 4'h0;
+    end
+    $readmemh("tests/cases/kernel_clip/kernel_flags.hex", kernel_flags);
+    for (int n = 0; n < symbols; n++) begin
+      if (kernel_flags[n] !== 4'hF) begin
+        fail($sformatf("kernel_clip case: symbol %0d has kernel flags %h, expected F", n, kernel_flags[n]));
+      end
+    end
+    watchdog_cycles = 22000 + ring_cycles(900);
+    reset_start();
+    bring_up(1);
+    table_expect(ECHO_FIRST, ECHO_FIRST, 0, 0);
+    start_stream(0, symbols, 40, t0);
+    wait_deal(symbols - 1);
+    expect_passed(0, symbols - 1, "kernel_clip");
+    $display("kernel_clip: %0d echo symbols with the kernel at both clamps checked", symbols);
+  endtask
+
   task automatic run_fault_test(input string name, output bit known);
     known = 1'b1;
     case (name)
@@ -461,6 +494,7 @@
       "disable_in_prefix": test_disable_in_prefix();
       "disable_in_skip": test_disable_in_skip();
       "commit_in_core_reset": test_commit_in_core_reset();
+      "kernel_clip": test_kernel_clip();
       default: known = 1'b0;
     endcase
   endtask
