@@ -21,7 +21,7 @@ BENCH_RUNS ?= test=workload test=update test=clip test=gap test=core_reset test=
               test=both_resets test=status test=first_access test=engine_nodes \
               test=transfer_sweep,reset=core test=transfer_sweep,reset=ring \
               test=ring_reset_offsets test=disable_in_prefix test=disable_in_skip \
-              test=commit_in_core_reset
+              test=commit_in_core_reset test=kernel_clip
 # Runs of revision A0 alone. While an alignment waits, A0 keeps the first
 # trigger and B0 takes the last, so B0's list leaves these out.
 A0_BENCH_RUNS ?= test=trigger_during_wait

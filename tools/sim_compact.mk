@@ -168,4 +168,32 @@ clip-run-without-compact-hunk:
 	  echo "FAIL: b0_clip does not stop on the copy without the compact hunk"; exit 1; \
 	fi
 
+# kernel_clip on the copies of the compact RTL with the kernel clamp fault
+# (KERNEL_FAULT_DIR/a0 and b0, each with its files.f), A0 and B0: each run
+# must stop on an echo symbol that matches no expected stream.
+KERNEL_FAULT_DIR ?=
+KERNEL_FAULT_MESSAGE = BENCH FAIL .*: echo symbol [0-9]* (dealt at cycle [0-9]*, input symbol [0-9]*) matches none, expected first
+
+.PHONY: kernel-clip-run-on-fault
+
+kernel-clip-run-on-fault:
+	@status=0; \
+	for revision in a0 b0; do \
+	  copy=$(KERNEL_FAULT_DIR)/$$revision; log=$$copy/kernel_clip.log; \
+	  if [ $$revision = b0 ]; then defines="-D REVISION_B0"; else defines=""; fi; \
+	  test -f $$copy/files.f || { echo "FAIL: no copy in $$copy"; status=1; continue; }; \
+	  poppy sim -f $$copy/files.f $$defines $(BENCH_SOURCES) $(COMPACT_BENCH_CHECKS) --top $(BENCH_TOP) \
+	    --seed $(BENCH_SEED) --threads $(BENCH_SIM_THREADS) --cache $$copy/sim-cache \
+	    +test=kernel_clip +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  echo "$$revision kernel_clip with the clamp fault: exit $$?, $$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines"; \
+	  if grep -q "$(KERNEL_FAULT_MESSAGE)" $$log \
+	     && [ "$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    grep -m 1 "$(KERNEL_FAULT_MESSAGE)" $$log | cut -c 1-160 | sed 's/^/caught: /'; \
+	  else \
+	    echo "FAIL: kernel_clip does not stop on $$revision's copy with the clamp fault"; status=1; \
+	  fi; \
+	  rm -rf $$copy/sim-cache; \
+	done; \
+	exit $$status
+
 .DEFAULT_GOAL := $(compact_bench_default_goal)
