@@ -9,7 +9,8 @@ work on the grade's B0, K1 and K2 from the plan of the compact engine,
 F8 to F13 from the compact engine's B0 and release 1.4, W1 to W3 from the
 plan of the compact engine's power recovery, F14 to F20 from that
 work, F21 from its CI, F22 to F27 from the mended symbol timer and
-table transfer of release 1.6, and F28 and F29 from its release runs.
+table transfer of release 1.6, F28 and F29 from its release runs, and
+F30 from a fault in the compact kernel's clamp that passed CI.
 Each finding below was shown with a failing
 case, and the plan was changed as the table says. The last column names the
 test or run that covers the case; where that does not exist yet, it says so.
@@ -656,3 +657,18 @@ test or run that covers the case; where that does not exist yet, it says so.
        passed with the proof ended. Listed in the README.
      - ``make gate-mutants`` catches the four survivors; the repeated
        release run of ``erg_engine`` (``runs/release_1_6.rst``).
+   * - F30
+     - A fault in the compact kernel's positive clamp
+       (``rtl/compact/erg_bfly4_shared.sv`` line 290, ``(DATA_W - 1)``
+       written ``(DATA_W - 0)``, which returns -1 for a sum above the range)
+       passed every test in CI: no case drove the kernel's sum past its
+       17-bit range, in either compact revision or in the released engine.
+     - medium
+     - None in the design. A case whose kernel passes the range both ways
+       in I and Q in every symbol (``kernel_clip``), and its run in the
+       top's bench list and in CI for all four tops.
+     - ``kernel_clip`` in ``make bench``, ``bench-b0``, the compact benches
+       and CI; ``make compact-kernel-clamp-fault`` in CI, where the run
+       fails on the fault in A0 and B0. The sign-off benches (12 runs at
+       most) leave the run out, and no case drives the accumulator's clamp
+       (``runs/kernel_clip.rst``).

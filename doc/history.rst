@@ -572,7 +572,9 @@ The test command, which CI runs through ``.ci/run``::
 On a fresh clone of ``dc51422`` with an empty home folder it passed in 16.3
 minutes, on a machine that four sign-off runs shared
 (``runs/release_1_4.rst``). It runs the model's checks, the RTL lint, sign-off's lock, design, bench,
-coverage and mutants checks at both levels, the clock-gate fault runs, the
+coverage and mutants checks at both levels, the top's runs that the
+sign-off benches leave out (the timer and transfer fault runs and
+``kernel_clip``, A0 and B0), the clock-gate fault runs, the
 overrun proof (``formal/README.rst``), the engine through placement with the flow's constraint,
 floorplan and scan checks and an equivalence proof of the placed netlist
 against the RTL, the top through placement with its chain and lockup-latch
@@ -582,8 +584,9 @@ design and bench on both grade levels, and the grade engine through
 placement with the target check, the released die and pins (and a moved
 pin, which must fail), and sign-off's early run. For the compact engine it
 adds sign-off's lock, design and bench on both compact levels, lock and
-design on both compact B0 levels on their patched RTL, the compact
-clock-gate faults, and the compact engine through placement with the flow's
+design on both compact B0 levels on their patched RTL, ``kernel_clip`` on
+both compact revisions and on copies with a fault of the kernel's clamp
+(``make compact-kernel-clamp-fault``), the compact clock-gate faults, and the compact engine through placement with the flow's
 constraint, floorplan and scan checks (on a damaged copy too), an
 equivalence proof of the placed netlist and sign-off's early run.
 Sign-off's lock check compares the locked files only where the

@@ -26,7 +26,7 @@ ci-model:
 
 # The sign-off bench lists leave these runs out, so CI runs them in the
 # simulator, A0 and B0.
-CI_FAULT_RUNS = test=disable_in_prefix test=disable_in_skip test=commit_in_core_reset
+CI_FAULT_RUNS = test=disable_in_prefix test=disable_in_skip test=commit_in_core_reset test=kernel_clip
 .PHONY: ci-fault-runs
 ci-fault-runs:
 	$(MAKE) BENCH_DIR=build/bench-ci bench-sim BENCH_RUNS="$(CI_FAULT_RUNS)"
@@ -55,10 +55,12 @@ ci-fast-layout:
 	signoff run signoff/erg_engine_fast.toml --early build/erg_engine_fast/2_place.def --out $(SIGNOFF_OUT)/early-erg_engine_fast
 
 # the compact engine: lock, design and bench of both levels, lock and
-# design of both levels of its B0 on their patched RTL, its clock-gate
-# faults, its clock-enable checks on two bad schedules, and the engine
-# through placement with the flow's checks, an equivalence proof of the
-# placed netlist and its early constraint run
+# design of both levels of its B0 on their patched RTL, the kernel_clip
+# run of its top, A0 and B0, and on copies with a fault of the kernel's
+# clamp, its clock-gate faults, its clock-enable checks on two bad
+# schedules, and the engine through placement with the flow's checks, an
+# equivalence proof of the placed netlist and its early constraint run
+CI_COMPACT_RUNS = test=kernel_clip
 .PHONY: ci-compact
 ci-compact:
 	signoff run signoff/houlton_erg_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-houlton_erg_compact
@@ -66,6 +68,9 @@ ci-compact:
 	$(COMPACT_B0_ENGINE_MAKE) b0-rtl
 	signoff run signoff/houlton_erg_compact_b0.toml --only lock,design --out $(SIGNOFF_OUT)/ci-houlton_erg_compact_b0
 	signoff run signoff/erg_engine_compact_b0.toml --only lock,design --out $(SIGNOFF_OUT)/ci-erg_engine_compact_b0
+	$(MAKE) COMPACT_BENCH_DIR=build/bench-ci-compact bench-compact-sim BENCH_RUNS="$(CI_COMPACT_RUNS)" A0_BENCH_RUNS=
+	$(MAKE) $(COMPACT_B0_BENCH) BENCH_DIR=build/bench-ci-compact-b0 bench-b0-sim B0_BENCH_RUNS="$(CI_COMPACT_RUNS)"
+	$(MAKE) compact-kernel-clamp-fault
 	$(MAKE) gate-mutants-compact gate-checks-compact-negative
 	$(COMPACT_ENGINE_MAKE) place
 	$(COMPACT_ENGINE_MAKE) check check-targets test-checks equiv

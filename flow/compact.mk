@@ -111,7 +111,7 @@ compact-b0-checks:
 	$(COMPACT_B0_TOP_MAKE) SCAN_STAGE=7_eco_b0 SCAN_LOG_DIR=build/houlton_erg_compact/logs \
 	  SCAN_ENGINE_DIR=build/erg_engine_compact_b0 SCAN_ENGINE_LOG_DIR=build/erg_engine_compact/logs scan-shift
 
-# Every bench run that make signoff makes for B0 (the top's nineteen and the
+# Every bench run that make signoff makes for B0 (the top's twenty and the
 # engine's twelve, in both simulators at both core periods, the ring-node
 # fault and the four-state run), on the derivative's patched RTL, with the
 # compact clock-enable checks in place of the released ones.
@@ -160,5 +160,33 @@ $(COMPACT_B0_HUNK_COPY)/copied: $(COMPACT_B0_PATCHES) $(wildcard rtl/*.sv rtl/co
 .PHONY: compact-b0-hunk-proof
 compact-b0-hunk-proof:
 	RTL_FILES="$(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))" $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD_DIR)/equiv
+
+# Copies of the compact RTL, A0's and B0's (with B0's patches), whose
+# kernel clamp gives all ones (-1) for a sum above the range, in place of
+# the largest positive value. The sed must change that one line of each
+# copy. kernel-clip-run-on-fault then runs kernel_clip on both.
+COMPACT_KERNEL_FAULT_DIR = build/bench-compact/kernel-clamp-fault
+COMPACT_KERNEL_FAULT_SED = /kernel_clamp(kernel_rounded_t value)/,/endfunction/s/{(DATA_W - 1)\({1.b1}}\)/{(DATA_W - 0)\1/
+
+.PHONY: compact-kernel-clamp-fault
+compact-kernel-clamp-fault: $(COMPACT_KERNEL_FAULT_DIR)/copied
+	$(MAKE) --no-print-directory KERNEL_FAULT_DIR=$(COMPACT_KERNEL_FAULT_DIR) kernel-clip-run-on-fault
+
+$(COMPACT_KERNEL_FAULT_DIR)/copied: $(COMPACT_B0_PATCHES) $(wildcard rtl/*.sv rtl/compact/*.sv) tb/houlton_erg_compact.f
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	for revision in a0 b0; do \
+	  copy=$(dir $@)$$revision; mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	  if [ $$revision = b0 ]; then \
+	    for patch in $(COMPACT_B0_PATCHES); do patch -s -p1 -d $$copy < $$patch || exit 1; done; \
+	  fi; \
+	  cp $$copy/rtl/compact/erg_bfly4_shared.sv $$copy/erg_bfly4_shared.sv.before; \
+	  sed -i '$(COMPACT_KERNEL_FAULT_SED)' $$copy/rtl/compact/erg_bfly4_shared.sv; \
+	  changed=$$(diff $$copy/erg_bfly4_shared.sv.before $$copy/rtl/compact/erg_bfly4_shared.sv | grep -c '^>'); \
+	  diff $$copy/erg_bfly4_shared.sv.before $$copy/rtl/compact/erg_bfly4_shared.sv | sed "s/^/$$revision: /"; \
+	  test $$changed -eq 1 || { echo "FAIL: the fault changes $$changed lines of $$revision's copy"; exit 1; }; \
+	  grep -q "return {1'b0, {(DATA_W - 0){1'b1}}};" $$copy/rtl/compact/erg_bfly4_shared.sv || exit 1; \
+	  sed "s#^rtl/#$$copy/rtl/#" tb/houlton_erg_compact.f > $$copy/files.f; \
+	done
+	touch $@
 
 .DEFAULT_GOAL := $(compact_default_goal)
